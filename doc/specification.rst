@@ -1,0 +1,490 @@
+Shamal-PCC specification
+========================
+
+Shamal-PCC is the paired-carrier canceller of the modem. It removes the
+station's own delayed downlink copy from the received composite. It builds
+an estimate of that copy with a 256-tap complex FIR filter over our own
+transmit stream (the reference), subtracts the estimate from the composite
+and adapts the taps by block LMS. The block is one flat level,
+``shamal_pcc``, on sky130hd at 106 MHz, with eleven SRAM macros.
+
+This document is the plan that the RTL, the reference model and the
+testbench are built from. Ports and registers are listed in the interface
+description (*Shamal-PCC interface*). Every rule that the testbench relies
+on is stated here once.
+
+Data flow
+---------
+
+The reference stream enters at the west edge and is written into the
+fine-delay window. For each sample index ``n`` the interpolator reads four
+window entries and produces one delayed reference sample ``x_d[n]``.
+``x_d[n]`` enters the history of lane 0, passes through the eight lanes and
+is written into both gradient histories. Each lane multiplies its 32
+history samples by its 32 active coefficients, one tap per cycle, and hands
+a 36-bit complex partial sum to the canceller at the east edge. The
+canceller adds the eight partial sums, subtracts the total from composite
+sample ``n``, rounds, saturates and sends the cleaned sample ``e[n]`` out.
+``e[n]`` is also the error that goes back to both gradient engines. At the
+end of each 64-sample block the updater turns the finished gradients into
+coefficient steps, writes the working page of two lanes and swaps their
+pages two blocks later.
+
+Every decision in the datapath is made by sample index, not by arrival
+time. Memory entries not written since reset read as zero, and the
+coefficient banks are cleared after every core reset. The sequence of
+cleaned samples therefore depends only on the input samples and the
+register writes, and never on the ``tvalid`` and ``tready`` patterns or on
+the power-up contents of the SRAMs. The reference model and the testbench
+rely on that property.
+
+Sizes and number formats
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock
+     - 106 MHz, 9.433 ns
+   * - Cycles per sample (one slot)
+     - 32, so 3.3125 Msps
+   * - Lanes (``NUM_LANES``)
+     - 8
+   * - Taps
+     - 32 per lane, 256 in all
+   * - Gradient engines
+     - ``NUM_LANES / 4``, so 2
+   * - Block
+     - 64 samples
+   * - Reference and composite samples
+     - 12-bit two's complement I and Q
+   * - Delayed reference ``x_d``
+     - 13-bit two's complement I and Q
+   * - Coefficient
+     - 16-bit two's complement I and Q, 14 fraction bits (range -2 to 2)
+   * - Lane product
+     - 29 bits, complex sum 30 bits
+   * - Lane accumulator
+     - 36 bits per component
+   * - Canceller sum
+     - 39 bits per component
+   * - Gradient accumulator
+     - 32 bits per component
+   * - Error ``e``
+     - 12-bit two's complement I and Q
+
+On every AXI4-Stream port ``tdata[11:0]`` holds I and ``tdata[27:16]``
+holds Q. Bits 15:12 and 31:28 are ignored on input. On output they carry
+the sign extension of their half.
+
+The lane accumulator needs 30 bits for one complex product, 5 more for 32
+taps, and one guard bit. The interpolator can overshoot full scale by up to
+25% (see `Fine delay`_), so ``x_d`` carries 13 bits. With
+``|x_d| <= 2560`` and ``|c| <= 2``, a lane sum stays below
+``2 * 32 * 2560 * 2 * 2^14 = 2^34.3``, inside 36 bits. The sum of eight
+lanes needs 39 bits. The gradient term ``e * conj(x_d)`` is at most
+``2 * 2048 * 2560`` (24 bits), and 64 of them fit in 32 bits.
+
+Sample indices
+--------------
+
+Reference samples, delayed reference samples, composite samples and cleaned
+samples are each numbered from 0 after the end of a core reset. Reference
+sample ``r`` is the ``r``-th reference transfer accepted. Composite sample
+``n`` is the ``n``-th composite transfer accepted, and cleaned sample ``n``
+is computed from it. Block ``b`` holds samples ``64b`` to ``64b + 63``.
+
+A reference sample with a negative index reads as zero. So do ``x_d``
+samples with a negative index. The hardware keeps, for the window and for
+each gradient history, a count of entries written since reset that
+saturates at 512, and returns zero for any older read.
+
+Fine delay
+----------
+
+The fine-delay stage holds the last 512 reference samples in the window
+(``sky130_sram_2kbyte_1rw1r_32x512_8``). Reference sample ``r`` is written
+at address ``r mod 512`` through port 0, with I in bits 15:0 and Q in bits
+31:16, each sign-extended to 16 bits. The interpolator reads through
+port 1.
+
+Delay
+~~~~~
+
+The delay ``D`` is an unsigned fixed-point number with 9 integer bits and
+22 fraction bits. It is held per sample: ``D(n)`` is the delay used for
+``x_d[n]``. Let ``i(n) = floor(D(n))`` and ``f(n)`` be the top 10 fraction
+bits, ``f = floor(frac(D) * 1024)``.
+
+``D(n)`` is formed in three steps when sample ``n`` is taken:
+
+1. Start from ``D(n-1) + R``, where ``R`` is the delay rate (signed, in
+   units of ``2^-22`` sample per sample), or from the value written to the
+   ``DELAY`` register if a write is pending. ``D(-1) = 0``.
+2. If the result is negative, use 0.
+3. If its integer part is above ``imax(n)``, use ``imax(n)`` with a zero
+   fraction. ``imax(n) = min(440, n - 2 - L(n-1))``.
+
+``L(n)`` is the protection limit, the running maximum of
+``n - i(n) - 2 - 64`` over all samples up to ``n``, with ``L(-1) = -506``.
+It is the oldest window entry that any later sample may still need. It is
+computed by sample index alone, so the clamp in step 3 never depends on how
+far the reference has run ahead. The ``DELAY`` register reads back
+``D`` of the last sample taken. A clamp in step 3 sets the ``clamp`` bit of
+``IRQ_STATUS``.
+
+The guard of 64 entries lets the delay rise by up to 65 samples from one
+sample to the next. A larger rise is clamped and reaches its target over
+the following samples.
+
+Reference hold-off
+~~~~~~~~~~~~~~~~~~
+
+The reference is accepted (``s_axis_ref_tready`` high) only while the next
+reference index ``r`` satisfies ``r < L(m) + 512``, where ``m`` is the last
+sample taken (``L(-1)`` before the first). Writing ``r`` then overwrites
+entry ``r - 512``, which is older than any entry that a later sample can
+need. The hold-off changes only when the reference is accepted, never the
+data.
+
+At the largest delay of 440 the window holds the 442 entries that one
+sample needs, the guard of 64, and the 4 samples of reference lead:
+``440 + 2 + 64 + 4 + 2 = 512``. That is why the integer delay stops at 440.
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator is a cubic (Catmull-Rom) interpolator in Farrow form.
+For ``x_d[n]`` with ``i = i(n)`` and ``f = f(n)`` it reads the four
+reference samples
+
+.. code-block:: text
+
+   p0 = x[n - i + 1]    p1 = x[n - i]    p2 = x[n - i - 1]    p3 = x[n - i - 2]
+
+and computes, separately for I and Q, with ``>>>`` an arithmetic shift
+right (rounding toward minus infinity):
+
+.. code-block:: text
+
+   k1 = p2 - p0
+   k2 = 2*p0 - 5*p1 + 4*p2 - p3
+   k3 = -p0 + 3*p1 - 3*p2 + p3
+   u2 = k2 + ((k3 * f) >>> 10)
+   u1 = k1 + ((u2 * f) >>> 10)
+   u0 = (u1 * f + 1024) >>> 11
+   x_d = p1 + u0
+
+With ``f = 0`` the result is ``p1`` exactly. At ``f = 512`` the weights
+are -1/16, 9/16, 9/16 and -1/16, so a full-scale tone at a quarter of the
+sample rate (-2048, 2047, 2047, -2048) gives 2559. The sum of the absolute
+weights is at most 1.25 for every ``f``, so ``|x_d| <= 2563`` including the
+truncation of the intermediate terms, and ``x_d`` needs no saturation. The
+widths are ``k1`` 14 bits, ``k2`` 16 bits, ``k3`` 15 bits, ``u2`` 17 bits
+and ``u1`` 17 bits, all signed, and ``f`` is 10 bits unsigned.
+
+The interpolator needs reference samples up to ``n - i + 1``, so up to
+``n + 1`` for any delay.
+
+Slot schedule
+-------------
+
+One free-running 5-bit slot counter in the sequencer, ``slot_cycle``,
+paces every unit. It counts from 0 after a core reset and wraps every 32
+cycles. Cycle ``c`` of a slot is the clock period in which ``slot_cycle``
+equals ``c``.
+
+Taking a sample
+~~~~~~~~~~~~~~~
+
+At the end of cycle 31 the sequencer decides whether the next slot takes
+sample ``n`` (the next index). It takes it when all of these hold:
+
+* the window holds reference sample ``n + 1``;
+* fewer than two samples have been taken and not yet matched by an
+  accepted composite;
+* the coefficient banks are not being cleared after reset.
+
+In a slot that takes sample ``n``, the fine delay forms ``D(n)`` and
+computes ``x_d[n]``, which is ready before cycle 28. ``x_d[n]`` enters
+lane 0 at its last tap and is written into both gradient histories at
+address ``n mod 512``. A slot that takes no sample still reads every
+coefficient, but leaves the histories and the canceller unchanged.
+
+Tap order and fixed offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every slot each lane fetches its 32 active coefficients in descending
+tap order: tap ``t`` is fetched in cycle ``31 - t``, so tap 0 comes last.
+Lane ``L`` tap ``t`` multiplies ``x_d[n - 32L - t]``, so lane 0's tap 0 is
+the newest sample, and every other tap reads the history flops.
+
+The offsets between the units are design constants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event for tap ``t``
+     - Cycle of the slot
+   * - Coefficient read address of tap ``t`` on port 1
+     - ``31 - t``
+   * - Fetched coefficient of tap ``t`` registered at the lane
+     - ``(33 - t) mod 32``
+   * - Updater delta of tap ``t`` at the lane
+     - ``(33 - t) mod 32``, the same cycle
+   * - Write of the updated tap ``t`` into the working page (port 0)
+     - ``(34 - t) mod 32``
+
+The engines read their histories earlier in the slot, by the depth of
+their own and the updater's pipelines, so that the delta for tap ``t``
+meets the lane's fetch of tap ``t``. The lane checks by assertion that
+the tap index carried with each delta equals the tap that it fetched.
+
+FIR lanes
+---------
+
+Each lane holds 32 history samples of 26 bits in flip-flops and one
+256x32 coefficient bank (``sky130_sram_1kbyte_1rw1r_32x256_8``). Its
+complex multiply-accumulate forms, per slot,
+
+.. code-block:: text
+
+   acc = sum over t of  h_L[t] * c_L[t]       (complex, exact)
+
+with ``h_L[t] = x_d[n - 32L - t]`` and ``c_L[t]`` the active coefficient of
+tap ``t``. The product of a 13-bit sample and a 16-bit coefficient takes
+three register stages. The accumulator is a single 36-bit addition with
+its clear select in one cycle, cleared by the first product of each slot.
+The finished sum is held for the canceller while the lane works on the
+next slot.
+
+The history moves one place per taken sample: lane ``L``'s oldest sample
+becomes lane ``L + 1``'s newest.
+
+Coefficient bank
+~~~~~~~~~~~~~~~~
+
+A bank holds four coefficient sets of two pages of 32 taps. The word
+address is ``{set[1:0], page, tap[4:0]}`` and a word holds I in bits 15:0
+and Q in bits 31:16. Port 1 serves the FIR read, one word per cycle.
+Port 0 serves, in this priority, the clearing after reset, the updater's
+writes and the AXI4-Lite accesses.
+
+Each lane keeps one active-page bit for each set, four in all, all 0 after
+reset. The FIR reads the active page of the current set and the updater
+writes the other page (the working page) of the set that the update was
+read from.
+
+After every core reset the sequencer clears all 256 words of every bank
+through port 0, one word per cycle, in 256 cycles. The streams are held
+off and AXI4-Lite coefficient accesses wait until it is done. Register
+accesses are served meanwhile.
+
+Canceller
+---------
+
+The canceller sums the eight partial sums in three registered stages
+(8 to 4, 4 to 2, 2 to 1) behind two register stages that carry the partial
+sums east, and queues up to two estimates ``S[n]``. For composite sample
+``d[n]`` it computes, for I and Q alike,
+
+.. code-block:: text
+
+   e[n] = sat12( (d[n] * 2^14 - S[n] + 2^13) >>> 14 )
+
+where ``sat12`` limits to -2048 to 2047. A saturated component sets the
+``sat`` bit of ``IRQ_STATUS`` and counts once per sample in ``SAT_COUNT``.
+
+The composite is accepted (``s_axis_comp_tready`` high) only when the
+estimate for its index is queued, at least 32 cycles have passed since the
+previous accept, and the cleaned output and its pipeline are empty. If the
+estimate is missing while ``s_axis_comp_tvalid`` is high, the sample is
+late: ``LATE_COUNT`` counts it once and the ``late`` bit of
+``IRQ_STATUS`` is set. Composite accept to cleaned ``tvalid`` takes two
+cycles: the composite is registered at the east edge, and the cleaned
+sample leaves from a register there. The cleaned sample is held until
+``m_axis_clean_tready`` is high.
+
+Each error enters a two-entry queue of each gradient engine, tagged with
+its sample index.
+
+Gradient engines and updater
+----------------------------
+
+Engine ``e`` (0 or 1) serves lanes ``4e`` to ``4e + 3`` and holds a
+512x32 gradient history of ``x_d`` (written at ``n mod 512`` in the slot
+that takes sample ``n``). In block ``b`` it accumulates the segment of
+lane ``L = 4e + (b mod 4)``:
+
+.. code-block:: text
+
+   g_L[t](b) = sum over n in block b of  e[n] * conj(x_d[n - 32L - t])
+
+The engine takes one queued error per slot, reads its 32 taps in the
+lanes' order and keeps 32 complex 32-bit accumulators. A tap's
+accumulator is loaded, not added to, by the first product of a new block,
+and the updater reads the finished value in that same cycle. The
+gradient of block ``b`` is therefore read out during the slot in which the
+engine processes ``e[64b + 64]``.
+
+Power and step
+~~~~~~~~~~~~~~
+
+The power of the regressors that lane ``L`` used in block ``b`` is
+
+.. code-block:: text
+
+   P_L(b) = sum over n in block b of  |x_d[n - 32L]|^2 = Q(2b - L) + Q(2b + 1 - L)
+
+where ``Q(q)`` is the sum of ``|x_d|^2`` over samples ``32q`` to
+``32q + 31`` (zero for negative ``q``). The updater keeps the last nine
+quarter sums, so ``P`` of both engines is known as soon as the slot of
+sample ``64b + 63`` has ended, long before the gradient is read out.
+
+For each engine and block the updater then computes:
+
+.. code-block:: text
+
+   E     = P + max(EPS, 4096)                      31 bits
+   z     = leading zeros of E in 31 bits
+   R     = floor((2^46 - 1) / (E << z))            16 bits, sequential
+   step  = (MU * R) >> 16                          16 bits
+   delta = (step * g + 2^(31 - z)) >>> (32 - z)    per component
+   delta = clamp(delta, -65536, 65535)
+   c_new = clamp(c + delta, -32768, 32767)
+
+``MU`` is 16 bits (``mu = MU / 2^16``). This gives
+``delta ~= mu * g * 2^14 / (4 * E)`` in coefficient steps.
+
+Update rules
+~~~~~~~~~~~~
+
+Let ``ADAPT``, ``SET``, ``MU``, ``EPS`` and ``POWER_FLOOR`` be the values
+latched at the start of each block (when its first sample is taken). The
+gradient of block ``b`` is written for lane ``L`` only when all of these
+hold:
+
+* ``ADAPT`` was 1 in block ``b``;
+* ``SET`` was the same in blocks ``b`` and ``b + 1``;
+* ``P_L(b) >= POWER_FLOOR`` of block ``b``;
+* block ``b`` started after the last core reset.
+
+It is written into the working page of set ``s = SET(b + 1)`` during the
+slot of ``e[64b + 64]``, each tap as ``c_new`` of the active coefficient
+fetched in that slot. The swap of lane ``L``'s page bit for set ``s``
+takes effect from the first sample of block ``b + 2``, tagged with ``s``,
+whatever set is selected then.
+
+Registers
+---------
+
+The AXI4-Lite slave runs on ``axil_clk``. The register file
+(``pcc_regs``) runs on ``core_clk``. Register fields and addresses are in
+*Shamal-PCC interface*. A write to ``DELAY``, ``DELAY_RATE`` or ``CTRL``
+reaches the datapath at the next sample taken. Block values (``ADAPT``,
+``SET``, ``MU``, ``EPS``, ``POWER_FLOOR``) act from the next block start.
+
+With both streams held, the FIR rests after sample ``min(C + 1, Rf - 2)``,
+where ``C`` is the number of composite samples accepted and ``Rf`` the
+number of reference samples accepted. A register write made while the
+streams are held thus takes effect from a known sample index, which is how
+the testbench and the model align writes.
+
+Latency and the reference lead
+------------------------------
+
+The reference arrives at least four samples, 128 cycles, ahead of the
+composite: reference ``m`` is accepted no later than 128 cycles before
+composite ``m`` is offered, and the streams run at the same rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles before composite ``n``
+   * - Reference ``n + 1`` accepted (96 cycles after ``n + 1 - 4``)
+     - 96
+   * - Written into the window
+     - 95
+   * - Next slot start, at worst 31 cycles later
+     - 63
+   * - Last tap fetched (cycle 31)
+     - 32
+   * - Last product accumulated, partial sum held (5 cycles)
+     - 27
+   * - Two transfer stages and three tree stages
+     - 22
+   * - Estimate queued
+     - 21
+
+The margin at the minimum lead is therefore 21 cycles. A later estimate
+holds ``s_axis_comp_tready`` low and counts as late.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``core_clk``
+     - 9.433 ns
+     - 40 ns
+   * - ``axil_clk``
+     - ``axil_clk``
+     - 18.866 ns, ``core_clk`` divided by 2, rising edges aligned
+     - 40 ns
+
+The clocks are synchronous and every path between them is timed. The core
+domain learns the phase of ``axil_clk`` from a toggle register in the AXI
+domain. There is no synchroniser on data.
+
+Each domain has its own active-low reset, ``core_rst_n`` and
+``axil_rst_n``, and receives a copy of the other's. Each copy goes through
+a ``pcc_reset_sync`` on the clock of the domain that uses it. The AXI
+slave's ``*ready`` outputs are cleared asynchronously by either reset.
+``bvalid`` and ``rvalid`` with their payload are cleared only by an AXI
+reset. A response already offered is held through a core reset until it is
+taken. A request accepted before a core reset, and not completed,
+gets an SLVERR response. The registers that carry data between the two
+domains, and the logic that drives them, take a reset whose assertion and
+release are both synchronised on their own clock.
+
+While only the AXI domain is in reset the datapath keeps running, its
+registers keep their values, and any hand-off in progress is dropped.
+While the core domain is in reset no stream transfer is accepted and no AXI
+request is accepted.
+
+Each reset must be held low for at least 4 cycles of ``axil_clk``
+(8 of ``core_clk``, 75.5 ns). That covers the two-stage synchronisers on
+the slower clock and the hand-off registers behind them.
+
+In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run
+at 25 MHz. ``scan_mode`` bypasses every reset synchroniser. Every register
+group with an enable is clock gated through ``pcc_clock_gate``, whose test
+enable is ``scan_en``. There are eight scan chains of near-equal length,
+stitched by location after global placement, through ``scan_in[7:0]`` and
+``scan_out[7:0]``.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as it is high, at 55%
+utilization with padding not counted. The trial outline is 2,930 by
+2,095 um. The final size is fixed at RTL freeze from the measured cell
+area.
+
+Every macro is turned R90 or R270, so that its met4 pins stand in two
+columns at its west and east edges, placed at an x phase between reserved
+met4 tracks. Coefficient banks stand in a north and a south row, in pairs
+whose write-port columns face a shared channel. Each lane sits against its
+bank's read-port column. The reference window sits at the west edge, the
+gradient histories in the middle band beside their engines, the canceller
+at the middle of the east edge and the register file in the south-west
+corner above the AXI pins.
