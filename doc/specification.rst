@@ -136,8 +136,10 @@ far the reference has run ahead. The ``DELAY`` register reads back
 ``IRQ_STATUS``.
 
 The guard of 64 entries lets the delay rise by up to 65 samples from one
-sample to the next. A larger rise is clamped and reaches its target over
-the following samples.
+sample to the next. A larger rise is clamped once, at the sample that
+takes the write, and the delay then moves on from the clamped value by the
+rate alone. Software sees the clamp in ``IRQ_STATUS`` and in the read-back
+value and can write the delay again.
 
 Reference hold-off
 ~~~~~~~~~~~~~~~~~~
@@ -356,7 +358,8 @@ For each engine and block the updater then computes:
    c_new = clamp(c + delta, -32768, 32767)
 
 ``MU`` is 16 bits (``mu = MU / 2^16``). This gives
-``delta ~= mu * g * 2^14 / (4 * E)`` in coefficient steps.
+``delta ~= mu * g * 2^14 / E`` in coefficient steps, which is the
+normalized step ``mu * g / E`` in coefficient units.
 
 Update rules
 ~~~~~~~~~~~~
@@ -371,6 +374,7 @@ hold:
 * ``P_L(b) >= POWER_FLOOR`` of block ``b``;
 * block ``b`` started after the last core reset.
 
+The update uses ``MU``, ``EPS`` and ``POWER_FLOOR`` of block ``b``.
 It is written into the working page of set ``s = SET(b + 1)`` during the
 slot of ``e[64b + 64]``, each tap as ``c_new`` of the active coefficient
 fetched in that slot. The swap of lane ``L``'s page bit for set ``s``

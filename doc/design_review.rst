@@ -1,0 +1,131 @@
+Shamal-PCC design review findings
+=================================
+
+The plan was reviewed before design work by reading the requirements and
+the plan alone, working concrete cases through it. A second reading of the
+plan later added DR-12 to DR-16. Each row gives the failing case, its
+severity, the change made, and the bench run or flow check that covers it.
+Bench runs are named by their ``+test=`` argument (see
+*Shamal-PCC verification*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The update for tap ``k`` met the lane's fetch of another tap when the
+       reference lead was not a multiple of 32 cycles, so a converged tap
+       was written into the wrong place.
+     - critical
+     - One free-running slot counter paces every unit. Lanes and engines
+       use one tap order, so the delta meets the fetch at a fixed offset.
+     - ``lead_phases`` (all 32 lead phases, stalls, working pages read
+       back); lane assertion on the delta's tap index
+   * - DR-2
+     - Two composites accepted 2 cycles apart gave two errors that one
+       engine mixed, and a block's first taps were not cleared.
+     - major
+     - Composite accepts are at least 32 cycles apart, and errors wait in a
+       two-entry queue tagged with their sample index.
+     - ``stalls``
+   * - DR-3
+     - The step was normalized by the power of the current block, while
+       lane 7 uses samples up to 255 older. A level step or a mute gave a
+       far too large step.
+     - major
+     - The power of the regressors that the segment used, a floor on
+       ``EPS``, and no update below ``POWER_FLOOR``.
+     - ``power_steps``
+   * - DR-4
+     - The cubic interpolator overshoots 12 bits (2559 for a full-scale
+       quarter-rate tone at half a sample).
+     - major
+     - ``x_d`` is 13 bits through histories, multipliers and power sums.
+     - ``interp``
+   * - DR-5
+     - A reset of one domain alone broke the AXI4-Lite hand-off: a
+       handshake after the core entered reset, a read with no response, a
+       response with no request.
+     - critical
+     - Each domain gets a synchronised copy of the other's reset. Ready
+       outputs fall at once, every accepted request gets one response, and
+       the hand-off registers take synchronous resets only.
+     - ``resets``, ``axi``
+   * - DR-6
+     - Reads of window and history entries never written since reset
+       returned power-up contents in gate-level runs.
+     - major
+     - Written-entry counts, and negative indices read as zero.
+     - ``unwritten`` on RTL and netlists from random memory
+   * - DR-7
+     - Raising the delay with a full window read entries that new reference
+       samples had already overwritten.
+     - major
+     - The reference is held off 64 entries behind the oldest needed entry,
+       and a larger rise of the delay is clamped.
+     - ``delay_steps``
+   * - DR-8
+     - In R0 or MX every SRAM has met4 pins on reserved met4 tracks.
+     - critical
+     - Every macro is turned R90 or R270 at a computed x phase.
+     - floorplan check of macro pins and ring vias against reserved tracks
+   * - DR-9
+     - The clock-layer rule flagged every correct clock net, because clock
+       cell pins need met1 and met2 vias.
+     - major
+     - The rule allows met1 and met2 only for the via stack and pin access
+       within 1 um of a cell pin.
+     - rule report on the routed database
+   * - DR-10
+     - An empty padding site breaks the nwell spacing rule, so the padding
+       rule could not pass on a clean database.
+     - major
+     - Padding sites hold only fill, decap or tap cells, filled after
+       routing.
+     - rule report on the filled database
+   * - DR-11
+     - The middle band was filled to about 76% while the lane bands stayed
+       near 33%.
+     - major
+     - Region densities are derived from the synthesized area and held
+       under about 60%, and the accumulator banks may spread into the rows.
+     - region densities after global placement in ``runs/``
+   * - DR-12
+     - One active-page bit per lane cannot serve four sets: after a swap in
+       set 0, set 1 was read from a page never loaded.
+     - major
+     - Four page bits per lane, and each update and swap tagged with its
+       set.
+     - ``sets``
+   * - DR-13
+     - An asynchronous reset assertion reached the hand-off registers as
+       data, so part of a hand-off could be captured.
+     - major
+     - Resets that reach the hand-off registers are asserted and released
+       on the using clock.
+     - ``resets`` (each core cycle of a transfer)
+   * - DR-14
+     - A core-only reset withdrew a B or R response already offered.
+     - major
+     - A core reset clears only the ready outputs. An offered response is
+       held until taken.
+     - ``resets``
+   * - DR-15
+     - The coefficient banks kept power-up contents, while the model starts
+       from zero.
+     - major
+     - All banks are cleared through port 0 after every core reset, with
+       the streams held off.
+     - ``zeroing`` on netlists from random memory
+   * - DR-16
+     - A delay clamp that checked the stored entries made the output depend
+       on how far the reference had run ahead.
+     - major
+     - One running limit computed by sample index serves both the
+       reference hold-off and the delay clamp.
+     - ``delay_steps``
