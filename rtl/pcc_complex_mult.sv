@@ -1,0 +1,149 @@
+// Complex multiplier
+module pcc_complex_mult (
+  input  logic        clk,
+  input  logic [12:0] sample_i,
+  input  logic [12:0] sample_q,
+  input  logic [15:0] coef_i,
+  input  logic [15:0] coef_q,
+  output logic [29:0] product_i,
+  output logic [29:0] product_q
+);
+
+  typedef logic [29:0] row_t;
+
+  // Booth radix-4 partial product of one digit, sign-extended and shifted
+  function automatic row_t booth_row(input logic [2:0] triplet, input logic [15:0] coef,
+                                     input logic negate, input int digit);
+    logic one;
+    logic two;
+    logic invert;
+    logic [16:0] magnitude;
+    row_t row;
+    one = triplet[1] ^ triplet[0];
+    two = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
+    invert = triplet[2] ^ negate;
+    magnitude = 17'd0;
+    if (one) begin
+      magnitude = {coef[15], coef};
+    end else if (two) begin
+      magnitude = {coef, 1'b0};
+    end
+    row = row_t'(signed'(magnitude ^ {17{invert}}));
+    return row << (2 * digit);
+  endfunction
+
+  // Carry bit that completes the inverted partial product of one digit
+  function automatic row_t booth_carry(input logic sign, input logic negate, input int digit);
+    row_t row;
+    row = '0;
+    row[2 * digit] = sign ^ negate;
+    return row;
+  endfunction
+
+  // Carry-save adder on whole rows
+  function automatic logic [1:0][29:0] compress(input row_t a, input row_t b, input row_t c);
+    logic [1:0][29:0] result;
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  // Reduce sixteen rows to four in four carry-save levels
+  function automatic logic [3:0][29:0] reduce_rows(input logic [15:0][29:0] rows);
+    logic [10:0][29:0] level_a;
+    logic [7:0][29:0] level_b;
+    logic [5:0][29:0] level_c;
+    logic [3:0][29:0] level_d;
+    for (int g = 0; g < 5; g++) begin
+      level_a[2*g +: 2] = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
+    level_a[10] = rows[15];
+    for (int g = 0; g < 3; g++) begin
+      level_b[2*g +: 2] = compress(level_a[3*g], level_a[3*g+1], level_a[3*g+2]);
+    end
+    level_b[6] = level_a[9];
+    level_b[7] = level_a[10];
+    for (int g = 0; g < 2; g++) begin
+      level_c[2*g +: 2] = compress(level_b[3*g], level_b[3*g+1], level_b[3*g+2]);
+    end
+    level_c[4] = level_b[6];
+    level_c[5] = level_b[7];
+    for (int g = 0; g < 2; g++) begin
+      level_d[2*g +: 2] = compress(level_c[3*g], level_c[3*g+1], level_c[3*g+2]);
+    end
+    return level_d;
+  endfunction
+
+  logic [14:0] digits_i;
+  logic [14:0] digits_q;
+  logic [15:0][29:0] rows_i;
+  logic [15:0][29:0] rows_q;
+  logic [3:0][29:0] partial_i;
+  logic [3:0][29:0] partial_q;
+  logic [1:0][29:0] merged_i;
+  logic [1:0][29:0] merged_q;
+  logic [1:0][29:0] final_i;
+  logic [1:0][29:0] final_q;
+
+  // Form the partial products: I = si*ci - sq*cq, Q = si*cq + sq*ci
+  assign digits_i = {sample_i[12], sample_i, 1'b0};
+  assign digits_q = {sample_q[12], sample_q, 1'b0};
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      rows_i[k] = booth_row(digits_i[2*k +: 3], coef_i, 1'b0, k);
+      rows_i[7 + k] = booth_row(digits_q[2*k +: 3], coef_q, 1'b1, k);
+      rows_q[k] = booth_row(digits_i[2*k +: 3], coef_q, 1'b0, k);
+      rows_q[7 + k] = booth_row(digits_q[2*k +: 3], coef_i, 1'b0, k);
+    end
+    rows_i[14] = '0;
+    rows_i[15] = '0;
+    rows_q[14] = '0;
+    rows_q[15] = '0;
+    for (int k = 0; k < 7; k++) begin
+      rows_i[14] = rows_i[14] | booth_carry(digits_i[2*k + 2], 1'b0, k);
+      rows_i[15] = rows_i[15] | booth_carry(digits_q[2*k + 2], 1'b1, k);
+      rows_q[14] = rows_q[14] | booth_carry(digits_i[2*k + 2], 1'b0, k);
+      rows_q[15] = rows_q[15] | booth_carry(digits_q[2*k + 2], 1'b0, k);
+    end
+  end
+
+  // Stage 1: reduce to four rows
+  always_ff @(posedge clk) begin
+    partial_i <= reduce_rows(rows_i);
+    partial_q <= reduce_rows(rows_q);
+  end
+
+  // Stage 2: reduce to two rows
+  assign merged_i = compress(partial_i[0], partial_i[1], partial_i[2]);
+  assign merged_q = compress(partial_q[0], partial_q[1], partial_q[2]);
+
+  always_ff @(posedge clk) begin
+    final_i <= compress(merged_i[0], merged_i[1], partial_i[3]);
+    final_q <= compress(merged_q[0], merged_q[1], partial_q[3]);
+  end
+
+  // Stage 3: carry-propagate add
+  logic [29:0] total_i;
+  logic [29:0] total_q;
+
+  pcc_prefix_adder #(.WIDTH(30)) u_add_i (
+    .a        (final_i[0]),
+    .b        (final_i[1]),
+    .carry_in (1'b0),
+    .sum      (total_i)
+  );
+
+  pcc_prefix_adder #(.WIDTH(30)) u_add_q (
+    .a        (final_q[0]),
+    .b        (final_q[1]),
+    .carry_in (1'b0),
+    .sum      (total_q)
+  );
+
+  always_ff @(posedge clk) begin
+    product_i <= total_i;
+    product_q <= total_q;
+  end
+
+endmodule

@@ -1,0 +1,370 @@
+// Canceller unit testbench
+module canceller_tb;
+
+  localparam int SAMPLES = 2600;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  logic         psum_valid;
+  logic [287:0] psum_i_all;
+  logic [287:0] psum_q_all;
+  logic [31:0]  comp_tdata;
+  logic         comp_tvalid;
+  logic         comp_tready;
+  logic [31:0]  clean_tdata;
+  logic         clean_tvalid;
+  logic         clean_tready;
+  logic         clearing;
+  logic         comp_accept;
+  logic         err_valid;
+  logic [11:0]  err_i;
+  logic [11:0]  err_q;
+  logic [9:0]   err_idx;
+  logic         err_idx_hi;
+  logic         late_event;
+  logic         sat_event;
+
+  pcc_canceller u_dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (1'b0),
+    .psum_valid          (psum_valid),
+    .psum_i_all          (psum_i_all),
+    .psum_q_all          (psum_q_all),
+    .s_axis_comp_tdata   (comp_tdata),
+    .s_axis_comp_tvalid  (comp_tvalid),
+    .s_axis_comp_tready  (comp_tready),
+    .m_axis_clean_tdata  (clean_tdata),
+    .m_axis_clean_tvalid (clean_tvalid),
+    .m_axis_clean_tready (clean_tready),
+    .clearing            (clearing),
+    .comp_accept         (comp_accept),
+    .err_valid           (err_valid),
+    .err_i               (err_i),
+    .err_q               (err_q),
+    .err_idx             (err_idx),
+    .err_idx_hi          (err_idx_hi),
+    .late_event          (late_event),
+    .sat_event           (sat_event)
+  );
+
+  // Per-sample reference data
+  logic [11:0] comp_i [SAMPLES];
+  logic [11:0] comp_q [SAMPLES];
+  longint      sum_i [SAMPLES];
+  longint      sum_q [SAMPLES];
+  longint      ready_at [SAMPLES];
+  longint      offered_at [SAMPLES];
+  longint      accepted_at [SAMPLES];
+  logic        late [SAMPLES];
+  longint      late_at [SAMPLES];
+
+  int     errors = 0;
+  longint cycle = 0;
+  int     mode = 0;
+  logic   bad_round = 1'b0;
+
+  // Expected cleaned component
+  function automatic logic [12:0] expected(input logic [11:0] d, input longint s);
+    longint value;
+    longint bias;
+    bias = bad_round ? 0 : 8192;
+    value = ((longint'(signed'(d)) <<< 14) - s + bias) >>> 14;
+    if (value > 2047) begin
+      return {1'b1, 12'h7ff};
+    end
+    if (value < -2048) begin
+      return {1'b1, 12'h800};
+    end
+    return {1'b0, 12'(value)};
+  endfunction
+
+  // Split a sum over eight lanes, unevenly
+  function automatic logic [287:0] spread(input longint total);
+    logic [287:0] lanes;
+    longint rest;
+    rest = total;
+    for (int l = 0; l < 7; l++) begin
+      longint part;
+      part = total / 8 + longint'($urandom_range(32'hffff_ffff)) - 64'sd2147483648;
+      lanes[36*l +: 36] = 36'(part);
+      rest -= part;
+    end
+    lanes[36*7 +: 36] = 36'(rest);
+    return lanes;
+  endfunction
+
+  // Fraction bits of an estimate, often at the rounding boundary
+  function automatic longint pick_fraction();
+    case ($urandom_range(7))
+      0: return 8192;
+      1: return 8191;
+      2: return 0;
+      default: return longint'($urandom_range(16383));
+    endcase
+  endfunction
+
+  // Make a sample: mostly a close estimate, sometimes a far one that saturates
+  task automatic make_sample(input int n);
+    longint target_i;
+    longint target_q;
+    comp_i[n] = 12'($urandom);
+    comp_q[n] = 12'($urandom);
+    target_i = longint'($urandom_range(4200)) - 2100;
+    target_q = longint'($urandom_range(4200)) - 2100;
+    if ($urandom_range(7) == 0) begin
+      target_i = $urandom_range(1) ? 2048 : -2049;
+    end
+    sum_i[n] = (longint'(signed'(comp_i[n])) - target_i) * 16384 + pick_fraction();
+    sum_q[n] = (longint'(signed'(comp_q[n])) - target_q) * 16384 + pick_fraction();
+    if ($urandom_range(15) == 0) begin
+      sum_i[n] = (longint'($urandom_range(1048575)) - 524288) * 262144 +
+                 longint'($urandom_range(262143));
+      sum_q[n] = -sum_i[n];
+    end
+    late[n] = 1'b0;
+  endtask
+
+  // Bench state
+  int     issued;
+  int     matched;
+  int     offered;
+  int     accepted;
+  int     cleaned;
+  longint last_psum;
+  longint last_accept;
+  logic   accept_before;
+  logic   clearing_before;
+  logic   out_pending;
+  int     out_sample;
+  int     late_count;
+  int     late_expected;
+  int     sat_count;
+  int     sat_expected;
+  logic [31:0] held_tdata;
+
+  initial begin
+    for (int n = 0; n < SAMPLES; n++) begin
+      make_sample(n);
+      ready_at[n] = -1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      issued = 0;
+      matched = 0;
+      offered = 0;
+      accepted = 0;
+      cleaned = 0;
+      last_psum = -100;
+      last_accept = -100;
+      accept_before = 1'b0;
+      clearing_before = 1'b1;
+      out_pending = 1'b0;
+      late_count = 0;
+      late_expected = 0;
+      sat_count = 0;
+      sat_expected = 0;
+      psum_valid = 1'b0;
+      comp_tvalid = 1'b0;
+      clean_tready = 1'b0;
+      clearing = 1'b1;
+      if (comp_tready) begin
+        $error("canceller_tb: tready high in reset");
+        errors++;
+      end
+    end else begin
+      logic ready_model;
+      logic accept;
+      cycle++;
+
+      // Check the accept rule cycle by cycle
+      ready_model = !clearing_before && issued > accepted && accepted < SAMPLES &&
+                    cycle >= ready_at[accepted] && cycle - last_accept >= 32 &&
+                    !accept_before && !out_pending;
+      if (comp_tready != ready_model) begin
+        $error("canceller_tb: tready %b in cycle %0d, expected %b", comp_tready, cycle,
+               ready_model);
+        errors++;
+      end
+
+      // Check the cleaned sample and the error
+      if (comp_accept != accept_before) begin
+        $error("canceller_tb: comp_accept %b, expected %b", comp_accept, accept_before);
+        errors++;
+      end
+      if (err_valid) begin
+        logic [12:0] want_i;
+        logic [12:0] want_q;
+        want_i = expected(comp_i[cleaned], sum_i[cleaned]);
+        want_q = expected(comp_q[cleaned], sum_q[cleaned]);
+        if (cycle != accepted_at[cleaned] + 2) begin
+          $error("canceller_tb: sample %0d cleaned %0d cycles after its accept", cleaned,
+                 cycle - accepted_at[cleaned]);
+          errors++;
+        end
+        if (err_i != want_i[11:0] || err_q != want_q[11:0]) begin
+          $error("canceller_tb: cleaned sample %0d is %h %h, expected %h %h", cleaned, err_i,
+                 err_q, want_i[11:0], want_q[11:0]);
+          errors++;
+        end
+        if (err_idx != 10'(cleaned) || err_idx_hi != (cleaned >= 1024)) begin
+          $error("canceller_tb: sample %0d tagged %0d, %b", cleaned, err_idx, err_idx_hi);
+          errors++;
+        end
+        if (!clean_tvalid || clean_tdata != {{4{err_q[11]}}, err_q, {4{err_i[11]}}, err_i}) begin
+          $error("canceller_tb: sample %0d not on the output stream", cleaned);
+          errors++;
+        end
+        if (sat_event != (want_i[12] || want_q[12])) begin
+          $error("canceller_tb: sat_event %b for sample %0d", sat_event, cleaned);
+          errors++;
+        end
+        sat_expected += int'(want_i[12] || want_q[12]);
+        out_pending = 1'b1;
+        out_sample = cleaned;
+        held_tdata = clean_tdata;
+        cleaned++;
+      end else if (sat_event) begin
+        $error("canceller_tb: sat_event without a sample");
+        errors++;
+      end
+      if (clean_tvalid != out_pending || (out_pending && clean_tdata != held_tdata)) begin
+        $error("canceller_tb: output stream not held in cycle %0d", cycle);
+        errors++;
+      end
+      sat_count += int'(sat_event);
+
+      // Count late flags against the offer times
+      if (late_event) begin
+        late_count++;
+        if (offered == 0 || !late[offered - 1] || accepted == offered ||
+            cycle != late_at[offered - 1] + 1) begin
+          $error("canceller_tb: late_event in cycle %0d for no late sample", cycle);
+          errors++;
+        end
+      end
+
+      // Drive the next cycle: output back-pressure
+      if (mode == 2) begin
+        clean_tready = $urandom_range(39) == 0 ? !clean_tready : clean_tready;
+      end else begin
+        clean_tready = $urandom_range(19) != 0;
+      end
+      if (out_pending && clean_tready) begin
+        out_pending = 1'b0;
+      end
+
+      // Partial sums, at most two samples ahead of the accepted composites
+      matched += int'(comp_accept);
+      psum_valid = 1'b0;
+      if (issued < SAMPLES && issued < matched + 2 && cycle - last_psum >= 32 &&
+          $urandom_range(3) != 0 && !clearing) begin
+        psum_valid = 1'b1;
+        psum_i_all = spread(sum_i[issued]);
+        psum_q_all = spread(sum_q[issued]);
+        ready_at[issued] = cycle + 5;
+        last_psum = cycle;
+        issued++;
+      end
+
+      // Composite stream, dropping tvalid after each transfer
+      if (accept_before) begin
+        comp_tvalid = 1'b0;
+      end
+      if (!comp_tvalid && offered < SAMPLES && offered == accepted) begin
+        logic offer;
+        case (mode)
+          0: offer = issued > offered &&
+                     cycle >= ready_at[offered] + longint'($urandom_range(12)) - 2;
+          1: offer = 1'b1;
+          default: offer = $urandom_range(15) == 0;
+        endcase
+        if (offer) begin
+          comp_tvalid = 1'b1;
+          comp_tdata = {4'($urandom), comp_q[offered], 4'($urandom), comp_i[offered]};
+          offered_at[offered] = cycle;
+          offered++;
+        end
+      end
+      if (comp_tvalid && !late[offered - 1] &&
+          (issued < offered || cycle < ready_at[offered - 1])) begin
+        late[offered - 1] = 1'b1;
+        late_at[offered - 1] = cycle;
+        late_expected++;
+      end
+
+      clearing_before = clearing;
+      clearing = cycle < 40;
+      accept = comp_tvalid && comp_tready;
+      accept_before = accept;
+      if (accept) begin
+        accepted_at[accepted] = cycle;
+        last_accept = cycle;
+        accepted++;
+      end
+    end
+  end
+
+  // Stimulus
+  initial begin
+    bad_round = $test$plusargs("bad_round");
+    if ($test$plusargs("trace")) begin
+      $dumpfile("canceller_tb.vcd");
+      $dumpvars(0, canceller_tb);
+    end
+    psum_valid = 1'b0;
+    psum_i_all = '0;
+    psum_q_all = '0;
+    comp_tdata = '0;
+    comp_tvalid = 1'b0;
+    clean_tready = 1'b0;
+    clearing = 1'b1;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+
+    $display("canceller_tb: composites that follow their estimates");
+    mode = 0;
+    wait (accepted >= 700);
+    $display("canceller_tb: composites always valid");
+    mode = 1;
+    wait (accepted >= 1300);
+    $display("canceller_tb: back-pressure on the cleaned stream");
+    mode = 2;
+    wait (accepted >= 1900);
+    $display("canceller_tb: random composite gaps");
+    mode = 3;
+    wait (cleaned >= SAMPLES);
+    repeat (40) @(negedge clk);
+
+    if (late_count != late_expected) begin
+      $error("canceller_tb: %0d late events, expected %0d", late_count, late_expected);
+      errors++;
+    end
+    if (sat_count != sat_expected || sat_expected < 50 || late_expected < 50) begin
+      $error("canceller_tb: %0d saturated and %0d late samples, too few or miscounted",
+             sat_count, late_expected);
+      errors++;
+    end
+    $display("canceller_tb: %0d samples, %0d late, %0d saturated", cleaned, late_expected,
+             sat_expected);
+    if (errors == 0) begin
+      $display("canceller_tb: PASS");
+    end else begin
+      $display("canceller_tb: FAIL with %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #5ms;
+    $error("canceller_tb: time-out");
+    $finish;
+  end
+
+endmodule
