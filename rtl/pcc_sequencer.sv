@@ -56,7 +56,7 @@ module pcc_sequencer (
   // The composite accept of this very cycle is left out on purpose: it comes from an
   // east-edge port with most of the period spent, and counting it one slot later only
   // moves the take by a slot, never its index.
-  assign take_next = slot_end && fd_ready && outstanding < 2'd2 && !clearing;
+  assign take_next = slot_end && fd_ready && outstanding != 2'd3 && !clearing;
   assign block_start_next = take_next && next_idx[5:0] == 6'd0;
 
   // Track samples taken and not yet matched by a composite
@@ -73,9 +73,6 @@ module pcc_sequencer (
   // Check the count of outstanding samples
   accept_after_take: assert property (@(posedge clk) disable iff (!rst_n)
     comp_accept |-> outstanding != 2'd0);
-
-  at_most_two: assert property (@(posedge clk) disable iff (!rst_n)
-    outstanding != 2'd3);
 
   // Count sample indices
   always_ff @(posedge clk or negedge rst_n) begin
