@@ -3,7 +3,8 @@ Shamal-PCC design review findings
 
 The plan was reviewed before design work by reading the requirements and
 the plan alone, working concrete cases through it. A second reading of the
-plan later added DR-12 to DR-16. Each row gives the failing case, its
+plan later added DR-12 to DR-16. DR-17 was found in the first runs of
+the whole design. Each row gives the failing case, its
 severity, the change made, and the bench run or flow check that covers it.
 Bench runs are named by their ``+test=`` argument (see
 *Shamal-PCC verification*).
@@ -129,3 +130,11 @@ Bench runs are named by their ``+test=`` argument (see
      - One running limit computed by sample index serves both the
        reference hold-off and the delay clamp.
      - ``delay_steps``
+   * - DR-17
+     - With room for two estimates, a composite accepted in the first ten
+       cycles of a slot found its estimate missing, since the take of
+       ``n + 2`` waited for the accept of ``n``.
+     - major
+     - Three samples may be outstanding and the canceller queues three
+       estimates.
+     - ``workload`` and ``lead_phases`` with no late sample

@@ -97,9 +97,11 @@ sample ``r`` is the ``r``-th reference transfer accepted. Composite sample
 is computed from it. Block ``b`` holds samples ``64b`` to ``64b + 63``.
 
 A reference sample with a negative index reads as zero. So do ``x_d``
-samples with a negative index. The hardware keeps, for the window and for
-each gradient history, a count of entries written since reset that
-saturates at 512, and returns zero for any older read.
+samples with a negative index. The hardware carries each index as its
+value modulo 1024 with a flag that is set once the index has reached 1024,
+so a negative index is found without a wide counter, and the read returns
+zero. Every entry from index 0 up to the newest has been written by the
+time it is read, so no other read of an unwritten entry occurs.
 
 Fine delay
 ----------
@@ -205,7 +207,7 @@ At the end of cycle 31 the sequencer decides whether the next slot takes
 sample ``n`` (the next index). It takes it when all of these hold:
 
 * the window holds reference sample ``n + 1``;
-* fewer than two samples have been taken and not yet matched by an
+* fewer than three samples have been taken and not yet matched by an
   accepted composite;
 * the coefficient banks are not being cleared after reset.
 
@@ -234,15 +236,32 @@ The offsets between the units are design constants:
      - ``31 - t``
    * - Fetched coefficient of tap ``t`` registered at the lane
      - ``(33 - t) mod 32``
+   * - Engine takes the oldest queued error, if there is one
+     - 23
+   * - History address of tap ``t`` at the engine's macro (port 1)
+     - ``(24 - t) mod 32``
+   * - Product of tap ``t`` at the engine's accumulator, and the
+       updater's readout of the finished gradient at a block's first
+       error
+     - ``(28 - t) mod 32``
    * - Updater delta of tap ``t`` at the lane
-     - ``(33 - t) mod 32``, the same cycle
+     - ``(33 - t) mod 32``, the same cycle as the fetched coefficient
    * - Write of the updated tap ``t`` into the working page (port 0)
      - ``(34 - t) mod 32``
 
-The engines read their histories earlier in the slot, by the depth of
-their own and the updater's pipelines, so that the delta for tap ``t``
-meets the lane's fetch of tap ``t``. The lane checks by assertion that
-the tap index carried with each delta equals the tap that it fetched.
+``x_d[n]`` leaves the fine delay in cycle 19 of the slot that takes sample
+``n``, and its write into both gradient histories is at the macros' port 0
+in cycle 20. An engine sweeps the error that it took in cycle 23 over the
+next 32 cycles in the lanes' tap order. Its address, read, regressor and
+two multiplier stages bring tap ``t`` to the accumulator in cycle
+``(28 - t) mod 32``. The updater takes the gradient there, and its five
+register stages (gradient capture, three stages of step multiplication
+and rounding, and the final shift and clamp) bring the delta of tap ``t``
+to the lane in cycle ``(33 - t) mod 32``, where it meets the lane's
+registered fetch of tap ``t``. The offsets do not depend on when a
+composite or a reference arrives. The lane checks by assertion that the
+tap index and the set carried with each delta equal those of the fetch,
+and the updater checks that each delta leaves in its cycle.
 
 FIR lanes
 ---------
@@ -289,28 +308,35 @@ Canceller
 
 The canceller sums the eight partial sums in three registered stages
 (8 to 4, 4 to 2, 2 to 1) behind two register stages that carry the partial
-sums east, and queues up to two estimates ``S[n]``. For composite sample
+sums east, and queues up to three estimates ``S[n]``. For composite sample
 ``d[n]`` it computes, for I and Q alike,
 
 .. code-block:: text
 
    e[n] = sat12( (d[n] * 2^14 - S[n] + 2^13) >>> 14 )
 
-where ``sat12`` limits to -2048 to 2047. A saturated component sets the
-``sat`` bit of ``IRQ_STATUS`` and counts once per sample in ``SAT_COUNT``.
+where ``sat12`` limits to -2048 to 2047. Because ``d[n] * 2^14`` has no
+bits below bit 14, the last tree stage folds the rounding in and queues
+``(2^13 - S[n]) >>> 14`` as a 26-bit value. The output stage then only
+adds the composite sample and saturates. A saturated component sets the
+``sat`` bit of ``IRQ_STATUS`` and counts once per sample in
+``SAT_COUNT``.
 
 The composite is accepted (``s_axis_comp_tready`` high) only when the
 estimate for its index is queued, at least 32 cycles have passed since the
-previous accept, and the cleaned output and its pipeline are empty. If the
-estimate is missing while ``s_axis_comp_tvalid`` is high, the sample is
-late: ``LATE_COUNT`` counts it once and the ``late`` bit of
+previous accept, and the cleaned output and its pipeline are empty.
+``s_axis_comp_tready`` comes from a register, so each of these conditions
+is taken from the cycle before, and it falls in the cycle after an accept.
+If the estimate is missing while ``s_axis_comp_tvalid`` is high, the
+sample is late. ``LATE_COUNT`` counts it once and the ``late`` bit of
 ``IRQ_STATUS`` is set. Composite accept to cleaned ``tvalid`` takes two
-cycles: the composite is registered at the east edge, and the cleaned
-sample leaves from a register there. The cleaned sample is held until
-``m_axis_clean_tready`` is high.
+cycles, because the composite is registered at the east edge and the
+cleaned sample leaves from a register there. The cleaned sample is held
+until ``m_axis_clean_tready`` is high.
 
-Each error enters a two-entry queue of each gradient engine, tagged with
-its sample index.
+The output register also carries ``e[n]`` with its sample index to both
+gradient engines, in the cycle in which the cleaned ``tvalid`` rises.
+Each error enters a two-entry queue of each engine.
 
 Gradient engines and updater
 ----------------------------
@@ -386,11 +412,11 @@ Registers
 
 The AXI4-Lite slave runs on ``axil_clk``. The register file
 (``pcc_regs``) runs on ``core_clk``. Register fields and addresses are in
-*Shamal-PCC interface*. A write to ``DELAY``, ``DELAY_RATE`` or ``CTRL``
-reaches the datapath at the next sample taken. Block values (``ADAPT``,
+*Shamal-PCC interface*. A write to ``DELAY`` or ``DELAY_RATE`` reaches the datapath at the
+next sample taken. Block values (``ADAPT``,
 ``SET``, ``MU``, ``EPS``, ``POWER_FLOOR``) act from the next block start.
 
-With both streams held, the FIR rests after sample ``min(C + 1, Rf - 2)``,
+With both streams held, the FIR rests after sample ``min(C + 2, Rf - 2)``,
 where ``C`` is the number of composite samples accepted and ``Rf`` the
 number of reference samples accepted. A register write made while the
 streams are held thus takes effect from a known sample index, which is how
@@ -416,15 +442,20 @@ composite ``m`` is offered, and the streams run at the same rate.
      - 63
    * - Last tap fetched (cycle 31)
      - 32
-   * - Last product accumulated, partial sum held (5 cycles)
-     - 27
-   * - Two transfer stages and three tree stages
+   * - Partial sum held (6 cycles after the last fetch)
+     - 26
+   * - Two transfer stages and the first two tree stages
      - 22
-   * - Estimate queued
+   * - Last tree stage, estimate queued
      - 21
 
-The margin at the minimum lead is therefore 21 cycles. A later estimate
-holds ``s_axis_comp_tready`` low and counts as late.
+The margin at the minimum lead is therefore 21 cycles. The take rule
+allows three samples outstanding so that the reference, not the
+canceller's room, decides when a sample is taken. With only two, the take
+of sample ``n + 2`` waits for the accept of composite ``n`` and then for the
+next slot start, up to 33 cycles, and the 42 cycles of sweep and pipeline
+that follow exceed the 64 cycles between composites ``n`` and ``n + 2``.
+A later estimate holds ``s_axis_comp_tready`` low and counts as late.
 
 Clocks, resets and modes
 ------------------------
@@ -445,9 +476,11 @@ Clocks, resets and modes
      - 18.866 ns, ``core_clk`` divided by 2, rising edges aligned
      - 40 ns
 
-The clocks are synchronous and every path between them is timed. The core
-domain learns the phase of ``axil_clk`` from a toggle register in the AXI
-domain. There is no synchroniser on data.
+The clocks are synchronous and every path between them is timed. There is
+no synchroniser on data. The hand-off between the AXI slave and the
+register file is a four-phase handshake on registered levels, which works
+at either phase of ``axil_clk``, so the core domain needs no phase
+information.
 
 Each domain has its own active-low reset, ``core_rst_n`` and
 ``axil_rst_n``, and receives a copy of the other's. Each copy goes through
@@ -479,16 +512,201 @@ stitched by location after global placement, through ``scan_in[7:0]`` and
 Floorplan
 ---------
 
-The outline is a rectangle 1.4 times as wide as it is high, at 55%
-utilization with padding not counted. The trial outline is 2,930 by
-2,095 um. The final size is fixed at RTL freeze from the measured cell
-area.
+Outline
+~~~~~~~
 
-Every macro is turned R90 or R270, so that its met4 pins stand in two
-columns at its west and east edges, placed at an x phase between reserved
-met4 tracks. Coefficient banks stand in a north and a south row, in pairs
-whose write-port columns face a shared channel. Each lane sits against its
-bank's read-port column. The reference window sits at the west edge, the
-gradient histories in the middle band beside their engines, the canceller
-at the middle of the east edge and the register file in the south-west
-corner above the AXI pins.
+The outline is a rectangle 1.4 times as wide as it is high, at 55%
+utilization with padding not counted. Utilization counts the macros and
+the standard cells against the core area. The macro areas come from the
+kit's LEF views, with width and height exchanged because every macro is
+turned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Turned size
+     - Area
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (coefficient banks)
+     - 8
+     - 397.5 by 479.78 um
+     - 1.526 mm2
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (window, gradient histories)
+     - 3
+     - 416.54 by 683.1 um
+     - 0.854 mm2
+   * - All macros
+     - 11
+     -
+     - 2.379 mm2
+
+With about 1.0 mm2 of cells the core needs (2.379 + 1.0) / 0.55 =
+6.144 mm2, which at 1.4:1 is 2,933 by 2,095 um. Rounded to whole sites of
+0.46 um and rows of 2.72 um, the core is 6,369 sites by 770 rows, or
+2,929.74 by 2,094.4 um (6.136 mm2). A margin of 12.42 um at the west and
+east and 13.6 um at the north and south gives a die of 2,954.58 by
+2,121.6 um. The first
+synthesis gave 0.864 mm2 of cells, so that macros and cells fill 52.9% of
+this core. The first placement run, with scan flops, taps and repair
+buffers, reports 3.498 mm2 of macros and cells, 57% of the core. The final
+size is fixed at RTL freeze from the measured cell area.
+
+Macro x phase
+~~~~~~~~~~~~~
+
+The technology LEF gives met4 a pitch of 0.92 um at an offset of 0.46 um.
+Every fourth track is reserved, so the reserved tracks stand at
+``x = 0.46 + 3.68 k`` um, 0.3 um wide, and keep 0.3 um of spacing from any
+shape. Turned, all met4 signal pins of a macro stand in two columns at its
+west and east edges. For each master and orientation the floorplan script
+reads the pin shapes, searches one period of 3.68 um for the distance
+from a reserved track to the macro's west edge at which every pin keeps
+that spacing, and places each macro at the middle of the widest clear
+range. In the first floorplan run the clear range was 1.45 to 2.17 um for
+a 256x32 bank and 0.81 to 2.17 um for a 512x32 macro, in both R90 and
+R270, so the banks stand at a phase of 1.81 um and the 512x32 macros at
+1.49 um. The read port's column is on the west side in R90 and on the east
+side in R270.
+
+Regions
+~~~~~~~
+
+The coefficient banks stand in a north row and a south row, flush with the
+core edge. Banks 0 and 1, and 2 and 3, form the north pairs, and banks 7
+and 6, and 5 and 4, the south pairs. Banks 0, 2, 7 and 5 stand in R90 on
+the west side of their pair, and the others in R270. The two banks of a
+pair face their write-port columns across a channel of 50 um. A west column
+of 130 um and an east column of 150 um stay free of banks. That leaves each
+lane a column of 239.9 um on its bank's read-port side:
+
+.. code-block:: text
+
+   lane width = (2,929.74 - 130 - 150 - 4 * 397.5 - 2 * 50) / 4 = 239.9 um
+
+Each lane's cells are held by an inclusive placement region of that width,
+from the core edge to 110 um past its bank into the middle band (239.9 by
+589.8 um). The middle band lies between the two rows, 1,134.84 um high.
+The window stands in R270 at the west edge of the band, and the gradient
+histories of engine 0 (R270) and engine 1 (R90) stand at 30% and 70% of
+the core width, so that their read ports face the engines and the
+updater between them. All three are centred in the band on a row
+boundary. The canceller is held in a region from 20 um east of engine 1's
+history to the east core edge, across the middle band. The first relay
+register of each partial sum stays out of that region, so that it settles
+midway along the row. Every macro has a placement halo of 6 um, and taps
+stand every 14 um.
+
+Each region's density must stay under about 60% after placement, padding
+included. A lane's 59,311 um2 of synthesized cells fill 42% of its region.
+Scan flops, padding and repair raise that to about 57%. The middle band
+holds the two engines, the updater, the fine delay and the register file,
+333,000 um2 of synthesized cells in about 1,270,000 um2 of free area. The
+first placement run gave these densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Cells
+     - Cell area with padding
+     - Free area
+     - Density
+   * - Lane regions 0 to 7
+     - 6,882 to 7,066 each
+     - 79,700 to 80,920 um2 each
+     - 139,033 to 142,656 um2 each
+     - 56.2% to 57.3%
+   * - Canceller region
+     - 17,040
+     - 73,350 um2
+     - 918,706 um2
+     - 8.0%
+   * - West column
+     - 2,446
+     - 4,531 um2
+     - 183,858 um2
+     - 2.5%
+   * - Middle band
+     - 50,538
+     - 469,054 um2
+     - 1,268,598 um2
+     - 37.0%
+   * - Rest of the rows
+     - 4,021
+     - 17,532 um2
+     - 254,888 um2
+     - 6.9%
+
+Pins
+~~~~
+
+The reference pins stand on the west edge in the middle band, below the
+window. The composite and cleaned pins stand on the east
+edge within the middle band, beside the canceller. The AXI4-Lite, ``irq``
+and scan pins stand on the south edge below the west column and lane 7's
+region, and the
+reset pins within 60 um of the middle of the south edge. Pins on the west
+and east edges are on met3, and pins on the south edge on met2.
+
+Clocking
+~~~~~~~~
+
+The ``core_clk`` and ``axil_clk`` ports stand 9.2 um apart at the middle
+of the south edge, so that each tree starts near the centre of the core.
+A tree from a clock pin elsewhere on the south edge to the far SRAM clock
+pins was estimated at 3.4 to 3.8 ns at the slow corner, too close to the
+limit of 4.0 ns. The two
+trees are balanced to each other, because ``axil_clk`` is ``core_clk``
+divided by two and every path between them is timed. Their skew must stay
+within 0.6 ns and their insertion delay within 4.0 ns. Clock nets above
+the leaf level are routed on met3 and met4 only, which the flow's copy of
+the kit settings sets for the router. The trunks therefore run on met4
+north and south and on met3 east and west.
+
+Power grid
+~~~~~~~~~~
+
+The grid carries VDD and VSS. Signals use met1 to met4, and the grid uses
+met1, met4 and met5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - met1
+     - rails along every row
+     - 0.48 um
+     - 2.72 um
+   * - met4
+     - vertical straps, a VDD and a VSS strap in each pitch, each midway
+       between two reserved tracks
+     - 1.6 um
+     - 29.44 um (8 reserved periods of 3.68 um)
+   * - met5
+     - horizontal straps, which are the block's supply pins
+     - 1.6 um
+     - 27.2 um (10 rows)
+
+The met4 straps sit midway between reserved tracks at a multiple of
+3.68 um, so neither a strap nor its via stack covers a reserved track. The
+power-grid script checks every met4 strap and stops on one that is off
+that phase.
+
+Each turned macro joins the grid through its supply ring, whose met4 sides
+run east to west once it is turned. The script lays a met5 strap along
+each of the four met4 sides and carries it out to the nearest core met4
+strap of its net within 40 um on either side. It first cuts the core met5
+straps back over the macro, with a clearance of 2 um, and removes their
+vias there, so that no strap of the other net crosses a ring side. Vias
+join each new strap to its ring side only midway between reserved tracks,
+and to the core met4 straps that it crosses outside the macro. The first
+floorplan run laid 44 such straps with 4,840 vias.
+
+Static IR drop must stay under 2% of the supply on each rail, with 4 mA
+for each 256x32 macro and 5 mA for each 512x32 macro (47 mA for the
+eleven) and the cells' current from the workload's activity. The figures
+from the routed layout are recorded in ``runs/``.

@@ -1,0 +1,197 @@
+Shamal-PCC integration notes
+============================
+
+``shamal_pcc`` is the paired-carrier canceller of the modem, a hard block
+on sky130hd with eleven SRAM macros of the kit. It takes the reference on
+its west edge, the composite and the cleaned output on its east edge, and
+its AXI4-Lite slave, interrupt, scan, clock and reset pins on its south
+edge. These notes give what you need to place it on the chip and to close
+timing around it. The ports and registers are described in *Shamal-PCC
+interface*, and the floorplan and power grid in *Shamal-PCC
+specification*, section Floorplan.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional mode
+     - Scan shift
+   * - ``core_clk``
+     - ``core_clk``
+     - 106 MHz (9.433 ns)
+     - 25 MHz
+   * - ``axil_clk``
+     - ``axil_clk``
+     - 53 MHz (18.866 ns)
+     - 25 MHz, in phase with ``core_clk``
+
+The chip's clock generator must derive ``axil_clk`` from ``core_clk`` by
+dividing it by two, with the rising edges aligned at the block's pins. The
+two clocks are synchronous, every path between them is timed, and the
+block has no synchroniser on data. Route both clocks to the block with
+balanced latency, because the block balances its own two trees against
+each other from the pins. The block's targets are an insertion delay of at
+most 4.0 ns and a skew of at most 0.6 ns, and the figures of its clock
+trees are recorded in ``runs/``. The timing targets use a setup
+uncertainty of 0.28 ns and a hold uncertainty of 0.05 ns, with 5% on-chip
+variation.
+
+Both clock pins stand at the middle of the south edge, 9.2 um apart.
+
+Resets
+------
+
+``core_rst_n`` and ``axil_rst_n`` are active low and may be asserted
+asynchronously. The block releases each of them through its own two-stage
+synchronisers, so you need not synchronise the release. Hold each reset
+low for at least 4 cycles of ``axil_clk`` (8 of ``core_clk``, 75.5 ns),
+with both clocks running, because some of the block's reset copies assert
+on a clock edge. You can reset either domain alone or both together, in
+either order. The outcome of each case is given in *Shamal-PCC
+interface*, section Resets.
+
+After a core reset the block clears its coefficient banks for 256
+``core_clk`` cycles and holds both input streams off meanwhile.
+
+Port timing
+-----------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's port registers. The rest of the period belongs to
+the block. Every input is driven by ``sky130_fd_sc_hd__buf_4``, and every
+output loads 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input and output delay
+     - Left inside the block
+   * - ``s_axis_comp_*``, ``m_axis_clean_*``
+     - east
+     - ``core_clk``
+     - 6.1 ns
+     - 3.33 ns
+   * - ``s_axis_ref_*``
+     - west
+     - ``core_clk``
+     - 4.2 ns
+     - 5.23 ns
+   * - ``s_axil_*``, ``irq``
+     - south
+     - ``axil_clk``
+     - 7.5 ns
+     - 11.37 ns
+   * - ``scan_in``, ``scan_out``
+     - south
+     - ``core_clk`` in scan shift
+     - 10 ns
+     - 30 ns
+
+The east budget is tight because the demodulator launches and captures
+deep in its own logic. The block registers the composite at its east edge
+and drives the cleaned output and ``s_axis_comp_tready`` from registers
+there.
+The reset ports are held to one ``core_clk`` period from the pin to their
+first flops, and they have no hold check, because they assert
+asynchronously.
+
+Every timing figure through an SRAM is an estimate, because the kit gives
+the SRAMs a typical view only. The block derates those views by a further
+10%.
+
+Reference lead
+--------------
+
+Your delay-buffer block must deliver reference sample ``m`` at least four
+samples (128 ``core_clk`` cycles) before it offers composite sample ``m``,
+and both streams must run at the same mean rate of one sample per 32
+``core_clk`` cycles. The composite then never waits for its estimate, and
+the cleaned sample follows each composite accept after 2 cycles. If the
+lead is shorter, the composite waits and the sample is counted as late
+(``LATE_COUNT`` and ``IRQ_STATUS.late``). Its cleaned value is still
+exact. Start the reference first after every core reset, because
+composites offered before it count as late too.
+
+The reference may run further ahead. The block holds it off only when the
+fine-delay window is full, which at a steady delay of ``i`` whole samples
+is ``446 - i`` samples beyond the last sample taken.
+
+Scan
+----
+
+The block has eight scan chains of near-equal length, from ``scan_in[k]``
+to ``scan_out[k]``. In test mode you hold ``scan_mode`` at 1, which
+bypasses every reset synchroniser so that the reset pins reach the flops
+directly. During shift you hold ``scan_en`` at 1, which also opens every
+clock gate, and run both clocks at 25 MHz in phase. The chains are
+stitched by location after global placement. Only the last chain passes
+from the ``core_clk`` flops to the ``axil_clk`` flops, once, through a
+lockup latch. In functional mode you hold ``scan_mode`` and ``scan_en`` at
+0. Each ``scan_out`` is gated by ``scan_mode``, so it is 0 whenever
+``scan_mode`` is 0.
+
+Chip wiring over the block
+--------------------------
+
+The chip's yield rules reserve every fourth met4 track over the whole
+block for chip nets that cross it. These tracks stand at
+``x = 0.46 + 3.68 k`` um from the block's origin and are 0.3 um wide. The
+block keeps its own wires and vias off them, and its met4 power straps
+stand midway between them. You may route chip nets across the block on these tracks
+only. The block uses met1 to met4 for its signals and met4 and met5 for
+its power. Its supply pins are its met5 straps, 1.6 um wide at a pitch of
+27.2 um, running east to west over the whole block.
+
+The other two rules act inside the block. Clock nets above the leaf level
+are routed on met3 and met4 only, and every cell with five or more signal
+pins has one placement site of padding on each side, filled with fill
+cells.
+
+Power
+-----
+
+The block's static IR drop must stay under 2% of the supply on each rail,
+with 4 mA for each 256x32 macro and 5 mA for each 512x32 macro. That
+budget belongs to the block alone. The chip's own grid adds its drop on
+top, so the chip must share its limit between the levels. The block's
+power figures are recorded in ``runs/``.
+
+Outline and views
+-----------------
+
+The current outline is a die of 2,954.58 by 2,121.6 um around a core of
+2,929.74 by 2,094.4 um. It is fixed at RTL freeze from the measured cell
+area, and the final figures are recorded in ``runs/``.
+
+The Makefile builds the platform copy with the rules, the synthesized
+netlist, the floorplan and the placed design (as DEF), the equivalence
+check of the netlist and the floorplan and placement checks. The hand-off
+views are planned as further Makefile targets, and none of them is built
+yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed and filled layout
+   * - LEF
+     - the abstract with pins, obstructions and the reserved tracks
+   * - Liberty
+     - timing views at the slow and fast corners
+   * - Netlist
+     - the routed netlist with scan
+   * - SPEF
+     - parasitics of the routed layout
+   * - SDC
+     - constraints of the functional and scan shift modes (their sources
+       are ``constraints/shamal_pcc.sdc`` and
+       ``constraints/shamal_pcc_shift.sdc``)

@@ -1,0 +1,305 @@
+Shamal-PCC verification
+=======================
+
+Shamal-PCC is verified against a bit-exact reference model of its
+datapath. The model computes every cleaned sample, the coefficient banks,
+the page bits and the status counters from the two input streams and the
+register writes, each write tagged with the sample index from which it
+takes effect. Because the block decides everything by sample index, the
+same expected output serves every ``tvalid`` and ``tready`` pattern, every
+reference lead and every power-up content of the SRAMs. The top-level
+testbench drives the RTL with those patterns and compares. Unit
+testbenches check each unit at its own boundary, and the flow's own
+scripts check the floorplan and the placed design.
+
+Reference model and cases
+-------------------------
+
+``model/pcc_model.py`` is the model. ``model/gen_cases.py`` builds the
+stimulus of each bench run, runs the model on it and writes the case into
+``tests/cases/NAME/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``count.mem``
+     - number of samples, with the expected ``SAT_COUNT``, ``IRQ_STATUS``,
+       ``DELAY`` and ``SAMPLE_COUNT`` as comments
+   * - ``ref.mem``, ``comp.mem``
+     - reference and composite samples
+   * - ``clean.mem``
+     - expected cleaned samples
+   * - ``events.mem``
+     - register writes as ``(k, address, data)``, each applied before
+       sample ``k``
+   * - ``coef.mem``, ``pages.mem``
+     - expected 2,048 coefficient words and ``ACTIVE_PAGE`` after the last
+       sample, for the cases that check them
+
+The files are generated and say so. To rebuild them, run
+``python3 model/gen_cases.py`` (or name the cases to rebuild).
+
+Top-level testbench
+-------------------
+
+``tb/shamal_pcc_tb.sv`` instantiates ``shamal_pcc`` with an AXI4-Lite
+master (``tb/pcc_tb_axil_master.sv``), an AXI4-Lite protocol checker
+(``tb/pcc_tb_axil_checker.sv``) and a checker on each stream
+(``tb/pcc_tb_stream_checker.sv``). You select the run with
+``+test=NAME`` and may add ``+seed=N`` and ``+period_ns=P``. The bench
+loads the case of that name and plays it. It applies the writes of sample
+``k`` while both streams are held and the FIR rests, which fixes the
+sample index of each write as the interface describes. It prints its
+progress every 512 samples and ends with ``BENCH PASS`` or with a
+``BENCH FAIL`` line that names the sample, the cycle and the values.
+
+The bench runs in Verilator 5 (``verilator --binary --timing``), built from
+the design and bench files that ``design.json`` lists, from the project's
+root, because it reads its cases from ``tests/cases/``. The sign-off
+command builds and runs it in the same way, for each run that
+``design.json`` lists, on the RTL and on netlists from random SRAM
+contents.
+
+Every run checks the following:
+
+* every cleaned sample against ``clean.mem``, with junk in the ignored
+  bits of the inputs in most runs;
+* the stream rules, that is ``tdata`` and ``tvalid`` held until
+  ``tready``, no ``tvalid`` or ``tready`` during a core reset, composite
+  accepts at least 32 cycles apart, and no accept while a cleaned sample
+  waits;
+* the AXI4-Lite rules, that is requests held until ready, address and
+  data taken together, one request at a time, exactly one response for
+  each, no accept during a core reset, and SLVERR for a request cut short
+  by a core reset unless it was answered within 4 ``axil_clk`` cycles;
+* ``DELAY`` read back after each write that cannot clamp;
+* at the end, ``SAMPLE_COUNT``, ``LATE_COUNT``, ``SAT_COUNT`` (no more
+  than the cleaned samples with a full-scale component), the bits of
+  ``IRQ_STATUS``, and, where the case has them, ``ACTIVE_PAGE`` and all
+  2,048 coefficient words read over AXI4-Lite.
+
+The RTL also carries assertions that fire in every run. Among them the
+lane checks that each delta meets the fetch of its own tap and set, the
+updater checks that each step is ready at its readout and that each delta
+leaves in its cycle, and the engines and the canceller check their queue
+bounds.
+
+Bench runs
+----------
+
+The findings DR-1 to DR-17 are those of *Shamal-PCC design review
+findings*. The lead is the number of ``core_clk`` cycles between the
+accept of reference ``m`` and the offer of composite ``m``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 36 12
+
+   * - Run
+     - Stimulus
+     - Checks in particular
+     - Findings
+   * - ``workload``
+     - 4,096 samples of a Gaussian reference, delay 37.5 written before
+       traffic, adaptation on, an echo of four taps under a wanted signal
+       and noise, lead 128, no stalls
+     - the sustained rate and the latency, printed as
+       ``FIGURE cycles_per_sample`` and ``FIGURE latency_cycles``, no late
+       sample, and reads of unwritten window and history entries. Its
+       activity gives the power.
+     - DR-6, DR-17
+   * - ``lead_phases``
+     - 2,048 samples, preloaded coefficients and a drifting echo, the lead
+       stepped through all 32 values from 128 to 159 cycles (one per
+       block), a 7-cycle reference gap at each block start, random
+       composite stalls up to 40 cycles
+     - updated working pages and page bits against the model at every
+       lead phase, no late sample
+     - DR-1, DR-17
+   * - ``stalls``
+     - 2,048 samples, random reference gaps up to 12 cycles, random
+       composite stalls up to 12 cycles and fixed stalls of 20 and 40
+       cycles every 48 samples, background reads of ``SAMPLE_COUNT``
+     - cleaned samples and coefficients independent of the stalls, error
+       queue order
+     - DR-2
+   * - ``power_steps``
+     - 3,072 samples with the reference level stepped by -10 dB and
+       -20 dB for eight blocks each and muted for four blocks, lead 128 to
+       159
+     - the step normalized by the regressors' power, no update below
+       ``POWER_FLOOR``
+     - DR-3
+   * - ``interp``
+     - a full-scale quarter-rate tone at half a sample, a sweep of 16
+       fractions with tap 0 at -1.0 so that the output is ``x_d`` itself,
+       and a full-scale random reference
+     - the interpolator's overshoot to 2559 and its arithmetic at each
+       fraction
+     - DR-4
+   * - ``resets``
+     - 512 samples. First each reset kind (AXI alone, core alone, both with
+       the core released first, both with the AXI released first), at the
+       minimum length, asserted in each of 32 ``core_clk`` cycles of a
+       write and of a read. Then responses held with ``bready`` or
+       ``rready`` low through each kind. Then the case played with six
+       mid-run resets, four of them at the minimum length of 8 ``core_clk``
+       cycles and two of random length, from a random power-up order
+     - one response per request, SLVERR rules, no register change across
+       an AXI reset, the case restarted exactly after a core reset
+     - DR-5, DR-6, DR-13, DR-14
+   * - ``unwritten``
+     - 1,024 samples, delay 37.5 before traffic, ``POWER_FLOOR`` 0, echo
+       taps up to 250
+     - reads of entries never written since reset return zero
+     - DR-6
+   * - ``delay_steps``
+     - 2,048 samples with the reference always valid, so that the window
+       is full, delay raised from 10.0 by 0.5 and 1.5, then set to 0, 64
+       and 128 at three consecutive samples, then rates of 20,000,
+       -32,768 and 0
+     - the hold-off and the clamp by sample index, ``IRQ_STATUS.clamp``
+     - DR-7, DR-16
+   * - ``saturation``
+     - 1,024 samples of full-scale reference and composite, coefficients
+       near the limits of 2, then ``MU`` 0xFFFF with ``EPS`` and
+       ``POWER_FLOOR`` 0, and random cleaned back-pressure of up to 150
+       cycles
+     - output saturation and ``SAT_COUNT``, the ``EPS`` floor of 4096,
+       the clamps of delta and coefficient, back-pressure
+     -
+   * - ``sets``
+     - 2,048 samples with different echoes loaded in sets 0 and 1, a
+       switch to set 1 at sample 700 and back at 1400, a coefficient write
+       to lane 6 set 3 page 1 at sample 1800, short random cleaned
+       back-pressure
+     - one page bit per lane and set, updates and swaps tagged with their
+       set, the update cancelled at a set change
+     - DR-12
+   * - ``axi``
+     - 256 samples after a register test: reset values, ``STATUS`` and a
+       coefficient read during the clearing, read-back of every RW
+       register, writes to read-only registers, byte strobes, the
+       coefficient map in every lane, set and page, 11 unmapped
+       addresses, a write and a read offered together, and an access in
+       the first cycle after each reset kind. One composite is then made
+       late, and the interrupt is tested at the end.
+     - the register map, SLVERR with zero data, write before read, the
+       first access after each reset, ``LATE_COUNT`` 1, ``irq`` and
+       ``IRQ_STATUS`` write-one-to-clear
+     - DR-5
+   * - ``zeroing``
+     - 2,048 samples with a core reset alone of the minimum length at
+       cleaned sample 700, after which the case is played again
+     - the banks, histories and window cleared after a core reset
+     - DR-15
+
+The runs ``unwritten`` and ``zeroing`` show their findings only on a
+netlist that starts from random SRAM contents.
+
+Unit testbenches
+----------------
+
+The benches in ``tests/unit/`` check one unit each against their own
+models of the unit boundaries in *Shamal-PCC unit boundaries*. The kit
+cells and SRAMs that they need are modelled in ``tests/unit/models/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Unit
+     - Covers
+   * - ``lane_tb.sv``
+     - FIR lane
+     - clearing and read-back of the bank, sums over several sets, set
+       changes at block starts, update sweeps with page swaps and register
+       traffic, a sample in every slot, a core reset in mid-run, and a
+       delta sent one cycle late, which must fail
+   * - ``canceller_tb.sv``
+     - canceller
+     - composites that follow their estimates and composites always
+       valid, accept spacing, latency, rounding and saturation, late
+       events, and a wrong rounding, which must fail
+   * - ``fine_delay_tb.sv``
+     - fine delay
+     - delay 37.5 before traffic, delays of 440 and above, rises of 0.5
+       and 1.5, delays of 0, 64 and 128 at consecutive samples, a rate
+       drifting through zero, the quarter-rate tone with a sweep of the
+       fraction, large delays, and the hold-off
+   * - ``engine_tb.sv``
+     - gradient engines
+     - gradients of every tap and block against the bench's own sums, the
+       readout cycle of each tap, and the block tags
+   * - ``updater_tb.sv``
+     - updater
+     - power, leading zeros, reciprocal and step of each block, every
+       delta and its cycle, clamping, and the blocks skipped by the update
+       rules
+   * - ``axil_tb.sv``
+     - AXI4-Lite slave and register file
+     - the register map, events, counters and interrupt, unmapped
+       addresses, coefficient accesses, and resets of each kind around
+       each transfer
+
+``python3 tests/unit/run_unit.py`` builds the lane and canceller benches
+with Verilator, runs them, and runs each once more with its planted fault
+to show that the bench catches it. The other four benches are not yet
+listed in it.
+
+Model tests
+-----------
+
+``python3 -m pytest model/test_model.py`` checks the model itself:
+the interpolator's 2559 for the quarter-rate tone, ``p1`` at a zero
+fraction and the bound over all fractions, a delay clamp worked by hand
+and a clamped write applied once, convergence of an echo by 20 dB and of
+the workload, no update below ``POWER_FLOOR``, the page swap two blocks
+after the gradient, and the ``axi`` and ``resets`` case files against a
+fresh run of the generator.
+
+Flow checks
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+     - Findings
+   * - ``flow/scripts/check_tracks.py``
+     - every macro pin and ring via against the reserved met4 tracks on
+       the floorplan
+     - DR-8
+   * - ``flow/scripts/check_layout.py``
+     - the placed design against the floorplan and scan targets
+       (utilization, halos, pin sides, macro orientation, scan chains,
+       routing layers)
+     -
+   * - ``flow/density.tcl``
+     - cell density of each region after global placement
+     - DR-11
+   * - ``checks/scan_shift.py``
+     - a shift simulation through every scan chain of the netlist
+     -
+
+What is not covered
+-------------------
+
+The following is not yet checked by any run or script in the repository:
+
+* the rule report on the routed database (clock layers, padding and
+  reserved tracks), which covers DR-9 and DR-10, because the flow does
+  not yet route;
+* the four-state simulation in which no control output is unknown after
+  reset;
+* insertion delay, skew and flat timing, which need a clock tree;
+* every bench run but ``workload`` on the netlists, because
+  ``design.json`` lists only that run, while ``unwritten`` and
+  ``zeroing`` depend on netlists from random SRAM contents;
+* a reset shorter than its minimum length in the top-level bench (the AXI
+  unit bench alone tries resets of 1 to 3 ``axil_clk`` cycles);
+* ``NUM_LANES`` other than 8;
+* late samples other than the single one of the ``axi`` run.
