@@ -48,12 +48,10 @@ module pcc_complex_mult (
     return result;
   endfunction
 
-  // Reduce sixteen rows to four in four carry-save levels
-  function automatic logic [3:0][29:0] reduce_rows(input logic [15:0][29:0] rows);
+  // Reduce sixteen rows to eight in two carry-save levels
+  function automatic logic [7:0][29:0] reduce_early(input logic [15:0][29:0] rows);
     logic [10:0][29:0] level_a;
     logic [7:0][29:0] level_b;
-    logic [5:0][29:0] level_c;
-    logic [3:0][29:0] level_d;
     for (int g = 0; g < 5; g++) begin
       level_a[2*g +: 2] = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
     end
@@ -63,25 +61,32 @@ module pcc_complex_mult (
     end
     level_b[6] = level_a[9];
     level_b[7] = level_a[10];
+    return level_b;
+  endfunction
+
+  // Reduce eight rows to two in four carry-save levels
+  function automatic logic [1:0][29:0] reduce_late(input logic [7:0][29:0] rows);
+    logic [5:0][29:0] level_c;
+    logic [3:0][29:0] level_d;
+    logic [1:0][29:0] level_e;
     for (int g = 0; g < 2; g++) begin
-      level_c[2*g +: 2] = compress(level_b[3*g], level_b[3*g+1], level_b[3*g+2]);
+      level_c[2*g +: 2] = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
     end
-    level_c[4] = level_b[6];
-    level_c[5] = level_b[7];
+    level_c[4] = rows[6];
+    level_c[5] = rows[7];
     for (int g = 0; g < 2; g++) begin
       level_d[2*g +: 2] = compress(level_c[3*g], level_c[3*g+1], level_c[3*g+2]);
     end
-    return level_d;
+    level_e = compress(level_d[0], level_d[1], level_d[2]);
+    return compress(level_e[0], level_e[1], level_d[3]);
   endfunction
 
   logic [14:0] digits_i;
   logic [14:0] digits_q;
   logic [15:0][29:0] rows_i;
   logic [15:0][29:0] rows_q;
-  logic [3:0][29:0] partial_i;
-  logic [3:0][29:0] partial_q;
-  logic [1:0][29:0] merged_i;
-  logic [1:0][29:0] merged_q;
+  logic [7:0][29:0] partial_i;
+  logic [7:0][29:0] partial_q;
   logic [1:0][29:0] final_i;
   logic [1:0][29:0] final_q;
 
@@ -108,19 +113,18 @@ module pcc_complex_mult (
     end
   end
 
-  // Stage 1: reduce to four rows
+  // Stage 1: Booth rows reduced to eight
+  // The last four carry-save levels sit in stage 2, because the Booth
+  // select and four levels missed the slow corner by almost 2 ns.
   always_ff @(posedge clk) begin
-    partial_i <= reduce_rows(rows_i);
-    partial_q <= reduce_rows(rows_q);
+    partial_i <= reduce_early(rows_i);
+    partial_q <= reduce_early(rows_q);
   end
 
   // Stage 2: reduce to two rows
-  assign merged_i = compress(partial_i[0], partial_i[1], partial_i[2]);
-  assign merged_q = compress(partial_q[0], partial_q[1], partial_q[2]);
-
   always_ff @(posedge clk) begin
-    final_i <= compress(merged_i[0], merged_i[1], partial_i[3]);
-    final_q <= compress(merged_q[0], merged_q[1], partial_q[3]);
+    final_i <= reduce_late(partial_i);
+    final_q <= reduce_late(partial_q);
   end
 
   // Stage 3: carry-propagate add

@@ -41,9 +41,41 @@ module pcc_fir_lane #(
   output logic [3:0]  active_page
 );
 
+  // Register the updater's delta at the lane
+  // The delta bus crosses from the middle band, so it gets a whole cycle of
+  // wire and is registered here, one cycle before it meets the fetch.
+  logic        step_valid;
+  logic [4:0]  step_tap;
+  logic [1:0]  step_set;
+  logic [16:0] step_i;
+  logic [16:0] step_q;
+  logic        step_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= delta_valid;
+    end
+  end
+
+  pcc_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (delta_valid),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_tap <= delta_tap;
+    step_set <= delta_set;
+    step_i <= delta_i;
+    step_q <= delta_q;
+  end
+
   // Slot strobes
   logic last_cycle;
-  logic first_product;
+  logic [3:0] clear_select;
   logic final_product;
   logic sample_slot;
   logic previous_sample_slot;
@@ -51,13 +83,13 @@ module pcc_fir_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_cycle <= 1'b0;
-      first_product <= 1'b0;
+      clear_select <= 4'd0;
       final_product <= 1'b0;
       sample_slot <= 1'b0;
       previous_sample_slot <= 1'b0;
     end else begin
       last_cycle <= slot_cycle == 5'd30;
-      first_product <= slot_cycle == 5'd4;
+      clear_select <= {4{slot_cycle == 5'd4}};
       final_product <= slot_cycle == 5'd3;
       if (last_cycle) begin
         sample_slot <= take_next;
@@ -177,8 +209,11 @@ module pcc_fir_lane #(
   logic [35:0] acc_base_i;
   logic [35:0] acc_base_q;
 
-  assign acc_base_i = first_product ? 36'd0 : acc_i;
-  assign acc_base_q = first_product ? 36'd0 : acc_q;
+  // Copies of the clear select share its fanout of 72 bits
+  assign acc_base_i[17:0] = clear_select[0] ? 18'd0 : acc_i[17:0];
+  assign acc_base_i[35:18] = clear_select[1] ? 18'd0 : acc_i[35:18];
+  assign acc_base_q[17:0] = clear_select[2] ? 18'd0 : acc_q[17:0];
+  assign acc_base_q[35:18] = clear_select[3] ? 18'd0 : acc_q[35:18];
 
   pcc_prefix_adder #(.WIDTH(36)) u_acc_add_i (
     .a        (acc_base_i),
@@ -240,35 +275,35 @@ module pcc_fir_lane #(
 
   pcc_prefix_adder #(.WIDTH(18)) u_update_add_i (
     .a        ({{2{coef_fetch[15]}}, coef_fetch[15:0]}),
-    .b        ({delta_i[16], delta_i}),
+    .b        ({step_i[16], step_i}),
     .carry_in (1'b0),
     .sum      (update_sum_i)
   );
 
   pcc_prefix_adder #(.WIDTH(18)) u_update_add_q (
     .a        ({{2{coef_fetch[31]}}, coef_fetch[31:16]}),
-    .b        ({delta_q[16], delta_q}),
+    .b        ({step_q[16], step_q}),
     .carry_in (1'b0),
     .sum      (update_sum_q)
   );
 
   assign update_i = clamp16(update_sum_i);
   assign update_q = clamp16(update_sum_q);
-  assign update_addr = {delta_set, ~active_page[delta_set], delta_tap};
+  assign update_addr = {step_set, ~active_page[step_set], step_tap};
 
   // Count the deltas of one sweep, tap 31 down to tap 0
   logic [5:0] delta_run;
   logic       sweep_done;
   logic [3:0] swap_pending;
 
-  assign sweep_done = delta_valid && delta_tap == 5'd0 && delta_run == 6'd31;
+  assign sweep_done = step_valid && step_tap == 5'd0 && delta_run == 6'd31;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delta_run <= 6'd0;
-    end else if (delta_valid && delta_tap == 5'd31) begin
+    end else if (step_valid && step_tap == 5'd31) begin
       delta_run <= 6'd1;
-    end else if (delta_valid && delta_run == {1'b0, ~delta_tap}) begin
+    end else if (step_valid && delta_run == {1'b0, ~step_tap}) begin
       delta_run <= delta_run + 6'd1;
     end else begin
       delta_run <= 6'd0;
@@ -285,7 +320,7 @@ module pcc_fir_lane #(
         active_page <= active_page ^ swap_pending;
       end
       swap_pending <= (block_start_next ? 4'd0 : swap_pending) |
-                      (sweep_done ? 4'(1) << delta_set : 4'd0);
+                      (sweep_done ? 4'(1) << step_set : 4'd0);
     end
   end
 
@@ -310,8 +345,8 @@ module pcc_fir_lane #(
 
   // Hold back a register write to the tap that port 1 reads in the same cycle
   assign axi_conflict = coef_we && coef_addr[4:0] == next_tap;
-  assign axi_issue = coef_req && !axi_busy && !clearing && !delta_valid && !axi_conflict;
-  assign port_enable = clearing | delta_valid | axi_issue;
+  assign axi_issue = coef_req && !axi_busy && !clearing && !step_valid && !axi_conflict;
+  assign port_enable = clearing | step_valid | axi_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -334,7 +369,7 @@ module pcc_fir_lane #(
       port_mask <= 4'hf;
       port_addr <= clear_addr;
       port_data <= 32'd0;
-    end else if (delta_valid) begin
+    end else if (step_valid) begin
       port_write <= 1'b1;
       port_mask <= 4'hf;
       port_addr <= update_addr;
@@ -398,17 +433,17 @@ module pcc_fir_lane #(
   // The checks read the reset only to stay quiet while it is asserted.
   /* verilator lint_off SYNCASYNCNET */
   delta_meets_tap: assert property (@(posedge clk) disable iff (!rst_n)
-    !delta_valid || delta_tap == check_tap[1])
-  else $error("lane %0d: delta for tap %0d meets the fetch of tap %0d", LANE, delta_tap,
+    !step_valid || step_tap == check_tap[1])
+  else $error("lane %0d: delta for tap %0d meets the fetch of tap %0d", LANE, step_tap,
               check_tap[1]);
 
   delta_meets_set: assert property (@(posedge clk) disable iff (!rst_n)
-    !delta_valid || delta_set == check_set[1])
-  else $error("lane %0d: delta for set %0d meets a fetch from set %0d", LANE, delta_set,
+    !step_valid || step_set == check_set[1])
+  else $error("lane %0d: delta for set %0d meets a fetch from set %0d", LANE, step_set,
               check_set[1]);
 
   delta_after_clearing: assert property (@(posedge clk) disable iff (!rst_n)
-    !delta_valid || !clearing)
+    !step_valid || !clearing)
   else $error("lane %0d: delta while the bank is cleared", LANE);
 
   sweep_in_block: assert property (@(posedge clk) disable iff (!rst_n)

@@ -24,9 +24,10 @@ module pcc_gradient_engine #(
 );
 
   // The queue is read in this slot cycle. Tap t then reaches the
-  // accumulator in cycle (28 - t) mod 32, and the updater adds five stages,
-  // so its delta meets the lane's fetch of tap t in cycle (33 - t) mod 32.
-  localparam logic [4:0] TAKE_CYCLE = 5'd23;
+  // accumulator in cycle (27 - t) mod 32, the updater adds five stages and
+  // the lane registers the delta once more, so it meets the lane's fetch of
+  // tap t in cycle (33 - t) mod 32.
+  localparam logic [4:0] TAKE_CYCLE = 5'd22;
 
   localparam logic LANE_GROUP = ENGINE[0];
 

@@ -623,7 +623,7 @@ module pcc_updater (
     else $error("engine %0d: block %0d read out outside the next block", e, grad_block[e]);
 
     delta_meets_fetch: assert property (@(posedge clk) disable iff (!rst_n)
-      u3_valid |-> slot_cycle == 5'(5'd0 - u3_tap))
+      u3_valid |-> slot_cycle == 5'(5'd31 - u3_tap))
     else $error("engine %0d: delta of tap %0d misses the lane fetch", e, u3_tap);
 
     energy_floor: assert property (@(posedge clk) disable iff (!rst_n)

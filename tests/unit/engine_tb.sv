@@ -112,7 +112,7 @@ module engine_tb;
   for (genvar e = 0; e < 2; e++) begin : g_delta
     always @(posedge clk) begin
       if (rst_n && running && delta_valid[e]) begin
-        if (slot_cycle != 5'(33 - int'(delta_tap[e]))) begin
+        if (slot_cycle != 5'(32 - int'(delta_tap[e]))) begin
           $error("engine %0d: delta of tap %0d in slot cycle %0d", e, delta_tap[e], slot_cycle);
           errors++;
         end
@@ -238,7 +238,7 @@ module engine_tb;
           $error("engine %0d: tap %0d where %0d was due", e, grad_tap[e], expected_tap[e]);
           errors++;
         end
-        if (slot_cycle != 5'(28 - int'(grad_tap[e]))) begin
+        if (slot_cycle != 5'(27 - int'(grad_tap[e]))) begin
           $error("engine %0d: tap %0d read out in slot cycle %0d", e, grad_tap[e], slot_cycle);
           errors++;
         end

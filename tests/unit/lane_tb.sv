@@ -283,13 +283,13 @@ module lane_tb;
         end
       end
 
-      // Sweep taps 31 to 0 in cycles 2 to 31 and 0 to 1
+      // Sweep taps 31 to 0 in cycles 1 to 31 and 0, one cycle before the fetch
       for (int l = 0; l < LANES; l++) begin
         delta_valid[l] <= 1'b0;
       end
       if (sweep_active) begin
         int t;
-        t = (32 - int'(slot_cycle)) % 32;
+        t = 31 - int'(slot_cycle);
         if (t != sweep_skip) begin
           send_delta(sweep_lane, sweep_set, t);
         end
@@ -299,7 +299,7 @@ module lane_tb;
             pending[sweep_lane][sweep_set] = 1'b1;
           end
         end
-      end else if (slot_cycle == 5'd1 && sweep_slots_left > 0) begin
+      end else if (slot_cycle == 5'd0 && sweep_slots_left > 0) begin
         sweep_slots_left--;
         if ($urandom_range(2) != 0) begin
           sweep_active = 1'b1;

@@ -315,7 +315,7 @@ module updater_tb;
 
             // Read out the previous block at the earliest slot or up to two later
             readout_block <= taken / 64 - 1;
-            readout_start <= now + 1 + 32 + 29 + 32 * $urandom_range(0, 2);
+            readout_start <= now + 1 + 32 + 28 + 32 * $urandom_range(0, 2);
           end
           taken <= taken + 1;
         end
