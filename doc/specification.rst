@@ -237,31 +237,35 @@ The offsets between the units are design constants:
    * - Fetched coefficient of tap ``t`` registered at the lane
      - ``(33 - t) mod 32``
    * - Engine takes the oldest queued error, if there is one
-     - 23
+     - 22
    * - History address of tap ``t`` at the engine's macro (port 1)
-     - ``(24 - t) mod 32``
+     - ``(23 - t) mod 32``
    * - Product of tap ``t`` at the engine's accumulator, and the
        updater's readout of the finished gradient at a block's first
        error
-     - ``(28 - t) mod 32``
-   * - Updater delta of tap ``t`` at the lane
-     - ``(33 - t) mod 32``, the same cycle as the fetched coefficient
+     - ``(27 - t) mod 32``
+   * - Updater delta of tap ``t`` at the lane's input
+     - ``(32 - t) mod 32``
+   * - Delta registered at the lane, with the fetched coefficient
+     - ``(33 - t) mod 32``
    * - Write of the updated tap ``t`` into the working page (port 0)
      - ``(34 - t) mod 32``
 
 ``x_d[n]`` leaves the fine delay in cycle 19 of the slot that takes sample
 ``n``, and its write into both gradient histories is at the macros' port 0
-in cycle 20. An engine sweeps the error that it took in cycle 23 over the
+in cycle 20. An engine sweeps the error that it took in cycle 22 over the
 next 32 cycles in the lanes' tap order. Its address, read, regressor and
 two multiplier stages bring tap ``t`` to the accumulator in cycle
-``(28 - t) mod 32``. The updater takes the gradient there, and its five
+``(27 - t) mod 32``. The updater takes the gradient there, and its five
 register stages (gradient capture, three stages of step multiplication
 and rounding, and the final shift and clamp) bring the delta of tap ``t``
-to the lane in cycle ``(33 - t) mod 32``, where it meets the lane's
-registered fetch of tap ``t``. The offsets do not depend on when a
-composite or a reference arrives. The lane checks by assertion that the
-tap index and the set carried with each delta equal those of the fetch,
-and the updater checks that each delta leaves in its cycle.
+to the lane's input in cycle ``(32 - t) mod 32``. The delta bus crosses
+from the middle band to the lane rows, so the lane registers it on
+arrival, and it meets the lane's registered fetch of tap ``t`` in cycle
+``(33 - t) mod 32``. The offsets do not depend on when a composite or a
+reference arrives. The lane checks by assertion that the tap index and
+the set carried with each delta equal those of the fetch, and the updater
+checks that each delta leaves in its cycle.
 
 FIR lanes
 ---------

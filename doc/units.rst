@@ -125,7 +125,7 @@ Parameter ``LANE`` (0 to 7).
        the whole of the next slot
    * - ``delta_valid``
      - in
-     - this lane's update of one tap, in cycle ``(33 - t) mod 32``
+     - this lane's update of one tap, at the port in cycle ``(32 - t) mod 32``, registered by the lane
    * - ``delta_tap[4:0]``, ``delta_set[1:0]``
      - in
      - its tap and the set to write
