@@ -1,0 +1,211 @@
+# Tests of the project's own sign-off checks
+
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, HERE)
+import rule_cases  # noqa: E402
+import scan_cases  # noqa: E402
+
+CELLS = "sky130_fd_sc_hd__"
+
+
+@pytest.fixture(scope="session")
+def platform(tmp_path_factory):
+    """The flow's platform copy, made afresh in a temporary folder where the build has none."""
+    built = os.path.join(ROOT, "build", "flow", "platform")
+    if os.path.isfile(os.path.join(built, "rules.json")):
+        return built
+    made = str(tmp_path_factory.mktemp("platform") / "platform")
+    subprocess.run([sys.executable, os.path.join(ROOT, "flow", "scripts", "make_platform.py"), "--out", made], check=True)
+    rule_cases.PLATFORM = made
+    return made
+
+
+def run_check(command, name):
+    """Run a check and return its exit code and verdict line."""
+    print("running", " ".join(command), flush=True)
+    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=900)
+    print(result.stdout[-3000:])
+    verdicts = [line for line in result.stdout.splitlines() if line.startswith((f"PASS {name}", f"FAIL {name}"))]
+    assert verdicts, f"{name} printed no verdict"
+    return result.returncode, verdicts[-1]
+
+
+def expect_pass(command, name):
+    code, verdict = run_check(command, name)
+    assert code == 0 and verdict == f"PASS {name}", verdict
+
+
+def expect_fail(command, name, words):
+    code, verdict = run_check(command, name)
+    assert code != 0 and verdict.startswith(f"FAIL {name}:"), verdict
+    for word in words:
+        assert word in verdict, verdict
+
+
+def openroad_python(script, *arguments):
+    return ["openroad", "-python", "-exit", os.path.join(ROOT, "checks", script), *arguments]
+
+
+# Rule report
+
+def test_rule_report_clean(platform, tmp_path):
+    case = rule_cases.make_case(str(tmp_path / "clean.def"))
+    expect_pass(openroad_python("rule_report.py", case, "--platform", platform, "--clock", "clk",
+                                "--report", str(tmp_path / "report.txt")), "rule_report")
+
+
+@pytest.mark.parametrize("change, words", [
+    ({"trunk_layer": "met2"}, ["clock-layer faults"]),
+    ({"padding_neighbour": "buf_1"}, ["padding sites taken"]),
+    ({"data_x": 4140}, ["on reserved tracks"]),
+])
+def test_rule_report_broken(platform, tmp_path, change, words):
+    case = rule_cases.make_case(str(tmp_path / "broken.def"), **change)
+    expect_fail(openroad_python("rule_report.py", case, "--platform", platform, "--clock", "clk",
+                                "--report", str(tmp_path / "report.txt")), "rule_report", words)
+
+
+# Clock report
+
+def clock_case(path, chain):
+    """Write a placed DEF with two flops, one of them behind a chain of clock buffers."""
+    cells = [("root", "clkbuf_1", 4600, 0), ("flop0", "dfxtp_1", 9200, 0), ("flop1", "dfxtp_1", 9200, 2720)]
+    cells += [(f"delay{i}", "clkbuf_1", 460 * 4 * (i % 20), 2720 * (2 + i // 20)) for i in range(chain)]
+    nets = [("clk", ["( PIN clk )", "( root A )"])]
+    previous = "root"
+    for i in range(chain):
+        nets.append((f"clk_{i}", [f"( {previous} X )", f"( delay{i} A )"] + (["( flop0 CLK )"] if i == 0 else [])))
+        previous = f"delay{i}"
+    nets.append(("clk_end", [f"( {previous} X )", "( flop1 CLK )"] + (["( flop0 CLK )"] if chain == 0 else [])))
+    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN clock_case ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 46000 27200 ) ;"]
+    lines += [f"ROW row_{r} unithd 0 {r * 2720} {'FS' if r % 2 else 'N'} DO 100 BY 1 STEP 460 0 ;" for r in range(10)]
+    lines.append(f"COMPONENTS {len(cells)} ;")
+    lines += [f"- {name} {CELLS}{master} + PLACED ( {x} {y} ) {'FS' if (y // 2720) % 2 else 'N'} ;" for name, master, x, y in cells]
+    lines += ["END COMPONENTS", "PINS 1 ;", "- clk + NET clk + DIRECTION INPUT + USE CLOCK",
+              "  + PORT + LAYER met3 ( -300 -150 ) ( 300 150 ) + PLACED ( 300 1360 ) N ;", "END PINS", f"NETS {len(nets)} ;"]
+    lines += [f"- {name} {' '.join(pins)} + USE CLOCK ;" for name, pins in nets]
+    lines += ["END NETS", "END DESIGN", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return path
+
+
+def clock_sdc(path, clock_limit):
+    with open(path, "w") as handle:
+        handle.write("create_clock -name core_clk -period 10 [get_ports clk]\n")
+        handle.write("set_max_transition 1.5 [current_design]\n")
+        handle.write(f"set_max_transition -clock_path {clock_limit} [get_clocks core_clk]\n")
+    return path
+
+
+def test_clock_report_clean(platform, tmp_path):
+    case = rule_cases.make_case(str(tmp_path / "clean.def"))
+    sdc = clock_sdc(str(tmp_path / "clean.sdc"), 0.5)
+    expect_pass([sys.executable, os.path.join(ROOT, "checks", "clock_report.py"), case, "--platform", platform,
+                 "--mode", f"func={sdc}", "--work", str(tmp_path / "work")], "clock_report")
+
+
+def test_clock_report_slew(platform, tmp_path):
+    case = rule_cases.make_case(str(tmp_path / "slew.def"))
+    sdc = clock_sdc(str(tmp_path / "slew.sdc"), 0.01)
+    expect_fail([sys.executable, os.path.join(ROOT, "checks", "clock_report.py"), case, "--platform", platform,
+                 "--mode", f"func={sdc}", "--work", str(tmp_path / "work")], "clock_report", ["slew"])
+
+
+def test_clock_report_skew(platform, tmp_path):
+    case = clock_case(str(tmp_path / "skew.def"), 40)
+    sdc = clock_sdc(str(tmp_path / "skew.sdc"), 1.5)
+    expect_fail([sys.executable, os.path.join(ROOT, "checks", "clock_report.py"), case, "--platform", platform,
+                 "--mode", f"func={sdc}", "--corner", "ss_100C_1v60", "--work", str(tmp_path / "work")],
+                "clock_report", ["ss_100C_1v60 core_clk all sinks"])
+
+
+# Utilization
+
+def utilization_case(path, rows, sites, cells_per_row):
+    """Write a placed DEF of buffers in full rows."""
+    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN utilization_case ;",
+             "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {sites * 460} {rows * 2720} ) ;"]
+    lines += [f"ROW row_{r} unithd 0 {r * 2720} {'FS' if r % 2 else 'N'} DO {sites} BY 1 STEP 460 0 ;" for r in range(rows)]
+    lines.append(f"COMPONENTS {rows * cells_per_row} ;")
+    for r in range(rows):
+        for c in range(cells_per_row):
+            lines.append(f"- cell_{r}_{c} {CELLS}buf_1 + PLACED ( {c * 5 * 460} {r * 2720} ) {'FS' if r % 2 else 'N'} ;")
+    lines += ["END COMPONENTS", "END DESIGN", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return path
+
+
+def test_utilization_on_target(platform, tmp_path):
+    case = utilization_case(str(tmp_path / "target.def"), 17, 140, 26)
+    expect_pass(openroad_python("utilization.py", case, "--platform", platform), "utilization")
+
+
+def test_utilization_low(platform, tmp_path):
+    case = utilization_case(str(tmp_path / "low.def"), 17, 140, 10)
+    expect_fail(openroad_python("utilization.py", case, "--platform", platform), "utilization", ["utilization"])
+
+
+def test_utilization_aspect(platform, tmp_path):
+    case = utilization_case(str(tmp_path / "aspect.def"), 10, 140, 26)
+    expect_fail(openroad_python("utilization.py", case, "--platform", platform), "utilization", ["aspect ratio"])
+
+
+# Scan shift
+
+def test_scan_shift_clean(platform, tmp_path):
+    netlist, chains = str(tmp_path / "clean.v"), str(tmp_path / "chains.txt")
+    scan_cases.make_case(netlist, chains)
+    expect_pass([sys.executable, os.path.join(ROOT, "checks", "scan_shift.py"), netlist, "--chains", chains,
+                 "--platform", platform, "--work", str(tmp_path / "work")], "scan_shift")
+
+
+def test_scan_shift_short_chain(platform, tmp_path):
+    netlist, chains = str(tmp_path / "short.v"), str(tmp_path / "chains.txt")
+    scan_cases.make_case(netlist, chains, skip_chain=3)
+    expect_fail([sys.executable, os.path.join(ROOT, "checks", "scan_shift.py"), netlist, "--chains", chains,
+                 "--platform", platform, "--work", str(tmp_path / "work")], "scan_shift", ["chain 3"])
+
+
+def test_scan_shift_missing_description(platform, tmp_path):
+    netlist = str(tmp_path / "clean.v")
+    scan_cases.make_case(netlist, str(tmp_path / "chains.txt"))
+    expect_fail([sys.executable, os.path.join(ROOT, "checks", "scan_shift.py"), netlist, "--chains", str(tmp_path / "none.txt"),
+                 "--platform", platform, "--work", str(tmp_path / "work")], "scan_shift", ["not found"])
+
+
+# Four-state reset check
+
+def test_reset_xcheck_clean(tmp_path):
+    expect_pass([sys.executable, os.path.join(ROOT, "checks", "reset_xcheck.py"), "--work", str(tmp_path / "work")], "reset_xcheck")
+
+
+def test_reset_xcheck_lost_reset(tmp_path):
+    # Take the reset off the interrupt enable and status registers, so that irq stays unknown
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        files = [os.path.join(ROOT, path) for path in json.load(handle)["files"]]
+    sources = []
+    for path in files:
+        copy = str(tmp_path / os.path.basename(path))
+        shutil.copy(path, copy)
+        sources.append(copy)
+    registers = str(tmp_path / "pcc_regs.sv")
+    with open(registers) as handle:
+        text = handle.read()
+    broken = text.replace("      irq_enable <= 3'd0;\n", "", 1).replace("      irq_status <= 3'd0;\n", "", 1)
+    assert broken.count("<= 3'd0;") == text.count("<= 3'd0;") - 2
+    with open(registers, "w") as handle:
+        handle.write(broken)
+    expect_fail([sys.executable, os.path.join(ROOT, "checks", "reset_xcheck.py"), "--work", str(tmp_path / "work"),
+                 "--sources", *sources], "reset_xcheck", ["irq"])
