@@ -320,8 +320,8 @@ sums east, and queues up to three estimates ``S[n]``. For composite sample
    e[n] = sat12( (d[n] * 2^14 - S[n] + 2^13) >>> 14 )
 
 where ``sat12`` limits to -2048 to 2047. Because ``d[n] * 2^14`` has no
-bits below bit 14, the last tree stage folds the rounding in and queues
-``(2^13 - S[n]) >>> 14`` as a 26-bit value. The output stage then only
+bits below bit 14, a stage after the tree negates and rounds the sum and
+queues ``(2^13 - S[n]) >>> 14`` as a 26-bit value. The output stage then only
 adds the composite sample and saturates. A saturated component sets the
 ``sat`` bit of ``IRQ_STATUS`` and counts once per sample in
 ``SAT_COUNT``.
@@ -450,10 +450,12 @@ composite ``m`` is offered, and the streams run at the same rate.
      - 26
    * - Two transfer stages and the first two tree stages
      - 22
-   * - Last tree stage, estimate queued
+   * - Last tree stage
      - 21
+   * - Negated and rounded, estimate queued
+     - 20
 
-The margin at the minimum lead is therefore 21 cycles. The take rule
+The margin at the minimum lead is therefore 20 cycles. The take rule
 allows three samples outstanding so that the reference, not the
 canceller's room, decides when a sample is taken. With only two, the take
 of sample ``n + 2`` waits for the accept of composite ``n`` and then for the

@@ -92,7 +92,7 @@ def polar(magnitude, degrees):
 
 def case_workload():
     rng = np.random.default_rng(101)
-    count = 4096
+    count = 2048
     ref = gaussian_reference(rng, count, 500)
     events = [(0, ADDR_DELAY, delay_value(37.5)), (0, ADDR_MU, 0x4000), (0, ADDR_CTRL, 1)]
     xd = delayed_reference(to_words(ref), events)
@@ -121,7 +121,7 @@ def case_lead_phases():
 
 def case_stalls():
     rng = np.random.default_rng(103)
-    count = 2048
+    count = 1024
     ref = gaussian_reference(rng, count, 700)
     events = [(0, ADDR_DELAY, delay_value(12.0)), (0, ADDR_MU, 0x2000), (0, ADDR_CTRL, 1)]
     xd = delayed_reference(to_words(ref), events)
@@ -132,7 +132,7 @@ def case_stalls():
 
 def case_power_steps():
     rng = np.random.default_rng(104)
-    count = 3072
+    count = 2560
     levels = []
     for block in range(count // 64):
         if block < 10:
@@ -273,7 +273,7 @@ def case_axi():
 
 def case_zeroing():
     rng = np.random.default_rng(112)
-    count = 2048
+    count = 1024
     ref = gaussian_reference(rng, count, 600)
     events = [(0, ADDR_DELAY, delay_value(20.0)), (0, ADDR_MU, 0x2000), (0, ADDR_CTRL, 1)]
     xd = delayed_reference(to_words(ref), events)

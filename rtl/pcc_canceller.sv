@@ -37,13 +37,13 @@ module pcc_canceller #(
   localparam int LANES = 8;
 
   // Pipeline valid bits
-  logic [3:0] stage_valid;
+  logic [4:0] stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 4'd0;
+      stage_valid <= 5'd0;
     end else begin
-      stage_valid <= {stage_valid[2:0], psum_valid};
+      stage_valid <= {stage_valid[3:0], psum_valid};
     end
   end
 
@@ -151,43 +151,58 @@ module pcc_canceller #(
     pair_q <= pair_sum_q;
   end
 
-  // Add two to one with the rounding folded in: 2^13 - a - b = ~a + ~b + 2^13 + 2
-  function automatic logic [1:0][39:0] round_rows(input logic [37:0] a, input logic [37:0] b);
-    logic [39:0] x;
-    logic [39:0] y;
-    logic [39:0] z;
-    logic [1:0][39:0] rows;
-    x = ~{{2{a[37]}}, a};
-    y = ~{{2{b[37]}}, b};
-    z = 40'd8193;
-    rows[0] = x ^ y ^ z;
-    rows[1] = ((x & y) | (x & z) | (y & z)) << 1;
-    return rows;
-  endfunction
+  // Add two to one
+  logic [38:0] total_i;
+  logic [38:0] total_q;
+  logic [38:0] total_sum_i;
+  logic [38:0] total_sum_q;
+  logic        total_clk;
 
-  logic [1:0][39:0] round_rows_i;
-  logic [1:0][39:0] round_rows_q;
-  // The fourteen low bits of each total only carry into the bits kept
+  pcc_prefix_adder #(.WIDTH(39)) u_total_add_i (
+    .a        ({pair_i[0][37], pair_i[0]}),
+    .b        ({pair_i[1][37], pair_i[1]}),
+    .carry_in (1'b0),
+    .sum      (total_sum_i)
+  );
+
+  pcc_prefix_adder #(.WIDTH(39)) u_total_add_q (
+    .a        ({pair_q[0][37], pair_q[0]}),
+    .b        ({pair_q[1][37], pair_q[1]}),
+    .carry_in (1'b0),
+    .sum      (total_sum_q)
+  );
+
+  pcc_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (stage_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total_i <= total_sum_i;
+    total_q <= total_sum_q;
+  end
+
+  // Negate and round: 2^13 - S = ~S + 2^13 + 1
+  // The fourteen low bits of each result only carry into the bits kept
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [39:0]      round_total_i;
-  logic [39:0]      round_total_q;
+  logic [39:0] round_total_i;
+  logic [39:0] round_total_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [25:0]      round_i;
-  logic [25:0]      round_q;
-
-  assign round_rows_i = round_rows(pair_i[0], pair_i[1]);
-  assign round_rows_q = round_rows(pair_q[0], pair_q[1]);
+  logic [25:0] round_i;
+  logic [25:0] round_q;
 
   pcc_prefix_adder #(.WIDTH(40)) u_round_add_i (
-    .a        (round_rows_i[0]),
-    .b        (round_rows_i[1]),
+    .a        (~{total_i[38], total_i}),
+    .b        (40'd8192),
     .carry_in (1'b1),
     .sum      (round_total_i)
   );
 
   pcc_prefix_adder #(.WIDTH(40)) u_round_add_q (
-    .a        (round_rows_q[0]),
-    .b        (round_rows_q[1]),
+    .a        (~{total_q[38], total_q}),
+    .b        (40'd8192),
     .carry_in (1'b1),
     .sum      (round_total_q)
   );
@@ -210,7 +225,7 @@ module pcc_canceller #(
   logic               push;
   logic               pop;
 
-  assign push = stage_valid[3];
+  assign push = stage_valid[4];
 
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
     logic [25:0] value_i;

@@ -250,12 +250,30 @@ module pcc_fine_delay (
   end
 
   // Raise the protection limit
+  // The candidate is registered a cycle before the comparison, which keeps
+  // the two subtractions out of one cycle.
+  logic [9:0] candidate_held;
+  logic       limit_update;
+
   assign candidate = take_idx - 10'(delay_now[30:22]) - 10'd66;
-  assign candidate_gap = candidate - limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_update <= 1'b0;
+    end else begin
+      limit_update <= step_limit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_held <= candidate;
+  end
+
+  assign candidate_gap = candidate_held - limit;
 
   pcc_clock_gate u_limit_gate (
     .clk         (clk),
-    .enable      (step_limit || !rst_n),
+    .enable      (limit_update || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (limit_clk)
   );
@@ -264,7 +282,7 @@ module pcc_fine_delay (
     if (!rst_n) begin
       limit <= LimitReset;
     end else if (!candidate_gap[9] && candidate_gap != 10'd0) begin
-      limit <= candidate;
+      limit <= candidate_held;
     end
   end
 

@@ -267,7 +267,7 @@ module canceller_tb;
         psum_valid = 1'b1;
         psum_i_all = spread(sum_i[issued]);
         psum_q_all = spread(sum_q[issued]);
-        ready_at[issued] = cycle + 5;
+        ready_at[issued] = cycle + 6;
         last_psum = cycle;
         issued++;
       end
