@@ -25,10 +25,11 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs {core_rst_n axil_rst_n}
 
-# Unit names
-# Keep each unit's name on its cells and its ports as written, so that the floorplan can find a lane's logic
-# by query and no lane reads a gate that is placed in another lane.
-set_keep_hierarchy -ports {pcc_fir_lane pcc_gradient_engine pcc_fine_delay pcc_updater pcc_canceller pcc_sequencer pcc_regs pcc_axil_slave}
+# Lane borders
+# Keep each lane's border, so that no register is shared between lanes and a
+# lane's logic can be found by query. The other units are built flat: kept
+# borders there made synthesis settle every path on the slowest one.
+set_keep_hierarchy -ports {pcc_fir_lane}
 
 # Sources
 read_rtl -top shamal_pcc {*}$sources
@@ -44,7 +45,7 @@ if {[llength $gates] > 0} { set_dont_touch $gates }
 puts "synthesis: [llength $gates] clock gates kept"
 
 # Build
-synthesize -stages $out_dir/stages
+synthesize -goal speed -stages $out_dir/stages
 write_hints $out_dir/hints
 write_netlist -flat -paths $out_dir/synth.v
 
