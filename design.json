@@ -56,7 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lead_phases",
+      "+test=stalls",
+      "+test=power_steps",
+      "+test=interp",
+      "+test=resets",
+      "+test=unwritten",
+      "+test=delay_steps",
+      "+test=saturation",
+      "+test=sets",
+      "+test=axi",
+      "+test=zeroing"
     ]
   },
   "spec": "doc/specification.rst",
@@ -67,7 +78,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/shamal_pcc.sdc"
     ]
