@@ -1,0 +1,29 @@
+# Continuous integration
+
+SIGNOFF_CONFIG := signoff/shamal_pcc.toml
+CI_OUT := build/ci
+
+.PHONY: ci ci-tests ci-function ci-layout
+
+ci: ci-tests ci-function ci-layout
+	@echo "ci: all steps passed"
+
+# Model, own scripts and unit benches
+ci-tests:
+	@echo "ci: model and own-script tests"
+	python3 -m pytest -q model/test_model.py tests/checks
+	@echo "ci: unit benches"
+	python3 tests/unit/run_unit.py lane --build $(CI_OUT)/unit
+	python3 tests/unit/run_unit.py canceller --build $(CI_OUT)/unit
+
+# Lock, design, bench and mutants by the sign-off command
+ci-function:
+	@echo "ci: sign-off lock, design, bench and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+# Full-size flow through placement, its checks and the equivalence check
+ci-layout: place
+	@echo "ci: floorplan, placement and early sign-off checks"
+	$(MAKE) check-floorplan check-place early
+	@echo "ci: equivalence of the netlist with the RTL"
+	$(MAKE) equiv
