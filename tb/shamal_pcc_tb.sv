@@ -1206,10 +1206,12 @@ module shamal_pcc_tb;
         fork
           reset_release(kind, 8, 2);
           begin
+            // Poll for the release: the simulator lost the reset's next falling
+            // edge at the design when a process here waited on the reset level.
             if (kind == KIND_CORE)
-              wait (core_rst_n);
+              while (!core_rst_n) #(0.05);
             else
-              wait (axil_rst_n);
+              while (!axil_rst_n) #(0.05);
             case (round)
               0: master.write(ADDR_MU, value, 4'hF, response, done);
               1: master.read(ADDR_MU, data, response, done);
