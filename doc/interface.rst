@@ -581,7 +581,8 @@ accepts a transfer while the logic behind it is in reset.
        reached the AXI domain (at the second rising edge of ``axil_clk``
        after ``core_rst_n`` falls) gets its normal response. Its effect
        is undone by the reset in both cases.
-     - dropped without a response. A register or coefficient write is
+     - dropped without a response. A register write accepted before
+       ``axil_rst_n`` falls is always performed. A coefficient write is
        performed in full or not at all.
    * - ``irq``
      - falls once ``IRQ_STATUS`` is cleared

@@ -288,18 +288,21 @@ Flow checks
 What is not covered
 -------------------
 
-The following is not yet checked by any run or script in the repository:
+The following is not yet checked by any run or script of the repository,
+or was checked only on an earlier layout:
 
-* the rule report on the routed database (clock layers, padding and
-  reserved tracks), which covers DR-9 and DR-10, because the flow does
-  not yet route;
-* the four-state simulation in which no control output is unknown after
-  reset;
-* insertion delay, skew and flat timing, which need a clock tree;
-* every bench run but ``workload`` on the netlists, because
-  ``design.json`` lists only that run, while ``unwritten`` and
-  ``zeroing`` depend on netlists from random SRAM contents;
+* the bench on netlists (the sign-off command's gate-level check), from
+  random and all-ones memory contents, which ``unwritten`` and ``zeroing``
+  need to show DR-6 and DR-15 in full; only the RTL runs have passed;
+* coverage of lines and branches, which joins the checks at RTL freeze;
+* the rule report, the clock report and the scan shift on a clean routed
+  database: see ``runs/`` for the routes tried so far;
 * a reset shorter than its minimum length in the top-level bench (the AXI
   unit bench alone tries resets of 1 to 3 ``axil_clk`` cycles);
 * ``NUM_LANES`` other than 8;
 * late samples other than the single one of the ``axi`` run.
+
+The four-state reset check (``checks/reset_xcheck.py``) has run on the
+RTL only. A lost reset that the first synchroniser edge hides can pass it,
+as its own negative test showed, so a pass there is weaker evidence than
+the bench's reset runs.

@@ -1191,6 +1191,8 @@ module shamal_pcc_tb;
     logic [31:0] data;
     logic [1:0]  response;
     bit          done;
+    realtime     third_edge;
+    realtime     accept_time;
     kinds = '{KIND_CORE, KIND_AXIL, KIND_BOTH_CORE_FIRST, KIND_BOTH_AXIL_FIRST};
     for (int kind_index = 0; kind_index < 4; kind_index++) begin
       kind = kinds[kind_index];
@@ -1212,16 +1214,31 @@ module shamal_pcc_tb;
               while (!core_rst_n) #(0.05);
             else
               while (!axil_rst_n) #(0.05);
-            case (round)
-              0: master.write(ADDR_MU, value, 4'hF, response, done);
-              1: master.read(ADDR_MU, data, response, done);
-              default: master.write(ADDR_COEF + 16'(41 * 4), value, 4'hF, response, done);
-            endcase
+            fork
+              case (round)
+                0: master.write(ADDR_MU, value, 4'hF, response, done);
+                1: master.read(ADDR_MU, data, response, done);
+                default: master.write(ADDR_COEF + 16'(41 * 4), value, 4'hF, response, done);
+              endcase
+              begin
+                // Mark the third axil_clk edge after the later release
+                while (!(core_rst_n && axil_rst_n))
+                  #(0.05);
+                repeat (3) @(posedge axil_clk);
+                third_edge = $realtime;
+              end
+            join
           end
         join
         if (!done || response != OKAY)
           fail($sformatf("access in the first cycle after %s gave response %0d (done %0d)", kind_name(kind), response,
                          done));
+
+        // Expect the accept at the fourth edge, once both synchronisers have let go
+        accept_time = (round == 1) ? master.read_accept_time : master.write_accept_time;
+        if (accept_time <= third_edge || accept_time > third_edge + 3.0 * period_ns)
+          fail($sformatf("access after %s accepted %0.3f ns after the third axil_clk edge, expected one period",
+                         kind_name(kind), accept_time - third_edge));
         case (round)
           0: expect_read(ADDR_MU, value, "MU written in the first cycle after a reset");
           1: begin
@@ -1372,6 +1389,13 @@ module shamal_pcc_tb;
             if (transfer == 0) begin
               if (done && mu_now !== mu_value)
                 fail($sformatf("MU is %08h after a completed write of %08h and an AXI reset", mu_now, mu_value));
+
+              // Expect an accepted write to land
+              // The hand-off registers take the AXI reset only at its second axil_clk edge,
+              // and the register file performs a register write in the next core cycle.
+              if (accepted_before && mu_now !== mu_value)
+                fail($sformatf("MU is %08h after a write of %08h accepted before an AXI reset at offset %0d",
+                               mu_now, mu_value, offset));
               if (mu_now !== mu_value && mu_now !== mu_before)
                 fail($sformatf("MU is %08h after an AXI reset cut a write of %08h (before %08h)", mu_now, mu_value,
                                mu_before));
@@ -1393,6 +1417,42 @@ module shamal_pcc_tb;
       end
       $display("%s: %s in each of %0d core cycles of a write and a read: %0d cut short, %0d responses held, %0d accepted after, %0d dropped",
                test_name, kind_name(kind), SWEEP_CYCLES, cut_short, held, after_reset, dropped);
+    end
+  endtask
+
+  // Reset the AXI domain just after a register write is accepted
+  // The sweep above moves the reset by whole core cycles from a fixed edge, so the few
+  // nanoseconds between the accept and the next core edge are met here on purpose.
+  task automatic accepted_write_tests();
+    logic [31:0] value;
+    logic [31:0] mu_now;
+    logic [1:0]  response;
+    bit          done;
+    realtime     start_time;
+    for (int offset = 0; offset < 2; offset++) begin
+      $display("%s: AXI reset alone %0.2f core cycles after a write is accepted", test_name, offset + 0.25);
+      value = 32'h0000_3000 + offset;
+      @(posedge axil_clk);
+      start_time = $realtime;
+      fork
+        master.write(ADDR_MU, value, 4'hF, response, done);
+        begin
+          wait (master.write_accepted && master.write_accept_time > start_time);
+          repeat (offset) @(posedge core_clk);
+          #(quarter_ns);
+          reset_assert(KIND_AXIL);
+          reset_release(KIND_AXIL, 8, 2);
+        end
+      join
+      repeat (4) @(posedge axil_clk);
+
+      // Expect the write performed and no response but OKAY
+      if (done && response != OKAY)
+        fail($sformatf("write accepted before an AXI reset gave response %0d", response));
+      reg_read(ADDR_MU, mu_now);
+      if (mu_now !== value)
+        fail($sformatf("MU is %08h after a write of %08h accepted %0.2f core cycles before an AXI reset", mu_now,
+                       value, offset + 0.25));
     end
   endtask
 
@@ -1584,6 +1644,7 @@ module shamal_pcc_tb;
         set_timing(128, 20, 8, 6, 8, 6);
         power_up(1'b1);
         reset_sweep();
+        accepted_write_tests();
         response_hold_tests();
         clearing_cut_tests();
         poll_enable = 1'b1;
