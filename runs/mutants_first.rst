@@ -1,0 +1,41 @@
+First mutant runs
+=================
+
+The sign-off command's mutant check ran on the RTL and bench of ``3c66ad8``
+and again after the bench additions of ``491aacf``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules (30)
+     - Control logic (20)
+     - Survivors
+   * - ``3c66ad8``
+     - 28 caught
+     - 19 caught
+     - 7, 13, 105
+   * - ``491aacf``
+     - 29 caught
+     - 19 caught
+     - 7, 105
+
+Survivor 13 bypassed the synchroniser that asserts the AXI domain's reset
+on the hand-off registers, so a register write accepted just before
+``axil_rst_n`` fell was lost. The ``resets`` run now drops the AXI reset
+0.25 and 1.25 core cycles after a register write is accepted and checks
+that the write was performed. On a copy of the RTL with the same change
+the run failed with ``MU is 00000000 after a write of 00003000``.
+
+Survivor 7 removes the reset of the canceller's 32-cycle spacing counter.
+After every core reset ``s_axis_comp_tready`` stays low through the 256
+cycles of bank clearing, and the counter saturates at 32 within 63
+cycles, so both versions hold 32 when the first composite can be accepted.
+
+Survivor 105 inverts the clock-gate enable of engine 1's queue read
+pointer. Both pointers reset together with the slot counter, so they
+differ by ``slot_cycle[0]``. The pointer is read only when an error is
+taken, in cycle 22, where that bit is 0, so every read is the same.
+
+Neither of these two changes a port value for any input, by the reasoning
+above. No formal proof was run on them.
