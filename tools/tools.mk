@@ -24,3 +24,6 @@ define equiv_run
 	cp tools/equiv.yaml.in $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
+
+# Simulator command of the reset X check
+RESET_SIM := tools/hooks/reset_xcheck.sh
