@@ -17,12 +17,17 @@ SLOW_LIB := $(PLATFORM)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 MACRO_LIBS := $(PLATFORM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
   $(PLATFORM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+SIGNOFF_OUT := build/signoff/full
 STAMP = python3 flow/scripts/stamp.py
 LAYOUT_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SDC=$(SDC) FLOW_PLACE_HOOK=$(PLACE_HOOK)
 
-.PHONY: all platform synth equiv floorplan place early check-floorplan check-place clean FORCE
+.PHONY: all platform synth equiv floorplan place cts route finish gds image early check-floorplan check-place \
+  signoff check-rules check-clocks check-utilization check-scan check-reset clean FORCE
 
-all: place equiv check-floorplan check-place early
+all: gds equiv check-floorplan check-place early
 
 # Content stamps
 $(STAMPS)/platform: FORCE
@@ -39,6 +44,18 @@ $(STAMPS)/floorplan: $(STAGES)/synth/synth.v FORCE
 
 $(STAMPS)/place: $(STAGES)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(STAGES)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl $(PLACE_HOOK)
+
+$(STAMPS)/cts: $(STAGES)/3_place.odb FORCE
+	@$(STAMP) $@ $(STAGES)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl $(SDC_ALL)
+
+$(STAMPS)/route: $(STAGES)/4_cts.odb FORCE
+	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl $(SDC_ALL)
+
+$(STAMPS)/finish: $(STAGES)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(STAGES)/5_2_route.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/report.tcl $(SDC_ALL)
+
+$(STAMPS)/gds: $(STAGES)/6_final.def FORCE
+	@$(STAMP) $@ $(STAGES)/6_final.def flow/scripts/merge_gds.py $(CELL_GDS)
 
 # Platform copy with the manufacturability rules
 platform: $(PLATFORM)/rules.json
@@ -70,6 +87,63 @@ $(STAGES)/3_place.odb: $(STAMPS)/place
 	$(LAYOUT_ENV) FLOW_DB=$(STAGES)/2_floorplan.odb $(call pnr_run,flow/place.tcl,$(STAGES)/3_place.log)
 	tail -3 $(STAGES)/3_place.log
 
+# Clock trees and repair behind them
+cts: $(STAGES)/4_cts.odb
+$(STAGES)/4_cts.odb: $(STAMPS)/cts
+	$(LAYOUT_ENV) FLOW_DB=$(STAGES)/3_place.odb $(call pnr_run,flow/cts.tcl,$(STAGES)/4_cts.log)
+	tail -3 $(STAGES)/4_cts.log
+
+# Global route, antenna repair and detailed route
+route: $(STAGES)/5_2_route.odb
+$(STAGES)/5_2_route.odb: $(STAMPS)/route
+	$(LAYOUT_ENV) FLOW_DB=$(STAGES)/4_cts.odb $(call pnr_run,flow/route.tcl,$(STAGES)/5_route.log)
+	tail -3 $(STAGES)/5_route.log
+
+# Fill, final database and timing on extracted wires
+finish: $(STAGES)/6_final.def
+$(STAGES)/6_final.def: $(STAMPS)/finish
+	$(LAYOUT_ENV) FLOW_DB=$(STAGES)/5_2_route.odb $(call pnr_run,flow/finish.tcl,$(STAGES)/6_final.log)
+	tail -3 $(STAGES)/6_final.log
+
+# GDS merged from the kit's cell and SRAM layouts
+gds: $(STAGES)/6_final.gds
+$(STAGES)/6_final.gds: $(STAMPS)/gds
+	klayout -zz -rd def_file=$(STAGES)/6_final.def -rd out=$@.part -rd platform_dir=$(PLATFORM) -rd top=shamal_pcc \
+	  -rd cell_files="$(CELL_GDS)" -r flow/scripts/merge_gds.py > $(STAGES)/6_gds.log 2>&1 || (tail -5 $(STAGES)/6_gds.log; exit 1)
+	mv $@.part $@
+	tail -2 $(STAGES)/6_gds.log
+
+# Layout picture
+image: runs/layout.png
+runs/layout.png: $(STAGES)/6_final.def flow/scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM) FLOW_DEF=$(STAGES)/6_final.def FLOW_IMAGE=$(FLOW)/layout.png \
+	  openroad -exit -no_init flow/scripts/layout_image.tcl > $(FLOW)/layout_image.log 2>&1
+	python3 flow/scripts/copy_image.py $(FLOW)/layout.png $@
+
+# Sign-off
+# Sign-off run, then the project's own checks; every one runs, and any failure fails the target
+signoff: $(STAGES)/6_final.gds
+	status=0; signoff run signoff/shamal_pcc.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k check-rules check-clocks check-utilization check-scan check-reset || status=1; \
+	exit $$status
+
+check-rules: $(STAGES)/6_final.def
+	openroad -python -exit checks/rule_report.py $(STAGES)/6_final.def --platform $(PLATFORM)
+
+# Clock figures on the sign-off run's extraction, one SPEF for each corner
+check-clocks: $(STAGES)/6_final.def
+	python3 checks/clock_report.py $(STAGES)/6_final.def --platform $(PLATFORM) \
+	  $(foreach corner,ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80,--spef $(corner)=$(SIGNOFF_OUT)/parasitics/$(corner).spef)
+
+check-utilization: $(STAGES)/6_final.def
+	openroad -python -exit checks/utilization.py $(STAGES)/6_final.def --platform $(PLATFORM)
+
+check-scan: $(STAGES)/6_final.def
+	python3 checks/scan_shift.py $(STAGES)/6_final.def --chains $(STAGES)/scan_chains.txt --platform $(PLATFORM)
+
+check-reset:
+	SIM=$(RESET_SIM) python3 checks/reset_xcheck.py
+
 # Checks
 check-floorplan: $(STAGES)/2_floorplan.odb
 	openroad -python -exit flow/scripts/check_tracks.py $(PLATFORM) $(STAGES)/2_floorplan.def
@@ -84,3 +158,6 @@ clean:
 	rm -rf $(FLOW) $(STAGES)
 
 FORCE:
+
+# Continuous integration
+include ci.mk

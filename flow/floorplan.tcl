@@ -178,6 +178,19 @@ foreach inst [concat [dict values $banks] [dict values $histories] $window] {
     [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
 }
 
+# Write channels
+# Keep logic out of the channel between the two banks of a pair, which their write buses need. The placer
+# otherwise puts the coefficient read-back mux there, at the core edge, and its buses cross the banks.
+set channels 0
+foreach {left right} {0 1  2 3  7 6  5 4} {
+  set left_box [[dict get $banks $left] getBBox]
+  set right_box [[dict get $banks $right] getBBox]
+  set blockage [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+  $blockage setSoft
+  incr channels
+}
+puts "floorplan: $channels write channels kept free of logic"
+
 # Lane regions beside each bank's read port
 # A lane's logic is held in the column on its read-port side and may reach into the middle band.
 set lane_prefixes {}
@@ -208,26 +221,38 @@ foreach lane [lsort -integer [dict keys $banks]] {
 }
 
 # Canceller region at the east edge
-# The adder tree, queue and output stage are held between the east history and the demodulator pins. The
-# first relay stage of each partial sum stays free, so that it settles midway along the row.
+# The adder tree, queue and output stage are held in a compact block at the east edge, sized from their
+# synthesized area, beside the composite and cleaned stream pins. The first relay stage of each partial sum
+# stays free, so that it settles midway along the row.
 set canceller_prefix ""
 foreach inst [$block getInsts] {
   if {[regexp {^(u_canceller[./])} [$inst getName] -> canceller_prefix]} break
 }
 if {$canceller_prefix eq ""} { error "floorplan: no canceller cells found" }
-set history_east [[[dict get $histories 1] getBBox] xMax]
-set region [odb::dbRegion_create $block canceller]
-odb::dbBox_create $region [expr {$history_east + round(20 * $dbu)}] [expr {round($band_y0 * $dbu)}] [$core xMax] [expr {round($band_y1 * $dbu)}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region canceller]
-set members 0
+set canceller_cells {}
+set canceller_area 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string first $canceller_prefix $name] != 0 || [string match *relay* $name]} continue
-  $group addInst $inst
-  incr members
+  lappend canceller_cells $inst
+  set master [$inst getMaster]
+  set canceller_area [expr {$canceller_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-puts "floorplan: region canceller with $members cells"
+
+# Size the region for the target density
+set canceller_height [expr {$canceller_area / $canceller_density / $canceller_width}]
+set canceller_height [expr {ceil($canceller_height / $row_height) * $row_height}]
+set band_middle [expr {($band_y0 + $band_y1) / 2}]
+set canceller_y0 [expr {$core_y0 + round(($band_middle - $canceller_height / 2 - $core_y0) / $row_height) * $row_height}]
+set canceller_x0 [expr {$core_x1 - $canceller_width}]
+set region [odb::dbRegion_create $block canceller]
+odb::dbBox_create $region [expr {round($canceller_x0 * $dbu)}] [expr {round($canceller_y0 * $dbu)}] [$core xMax] \
+  [expr {round(($canceller_y0 + $canceller_height) * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region canceller]
+foreach inst $canceller_cells { $group addInst $inst }
+puts [format "floorplan: region canceller %.1f %.1f %.1f %.1f with %d cells of %.0f um2" $canceller_x0 $canceller_y0 \
+  $core_x1 [expr {$canceller_y0 + $canceller_height}] [llength $canceller_cells] $canceller_area]
 
 # Pins
 # Clock ports stand at the middle of the south edge, so that each tree starts near the centre of the core.
@@ -252,8 +277,11 @@ tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
 source flow/pdn.tcl
 
 # Block every fourth met4 track
+# Each blockage covers the track's whole keep-out, its half width and spacing on either side, because the
+# router lets via pads and short patches reach into a blockage of the track's own width. The neighbouring
+# tracks stay free.
 set reserved_layer_object [$tech findLayer $reserved_layer]
-set half_width [expr {round($reserved_width * $dbu / 2)}]
+set half_width [expr {round(($reserved_width / 2 + $reserved_spacing) * $dbu)}]
 set reserved_count 0
 for {set x $reserved_offset} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $reserved_pitch}]} {
   set center [expr {round($x * $dbu)}]

@@ -46,3 +46,24 @@ foreach net_name {VDD VSS} {
 
 # Macro supply straps
 source flow/macro_power.tcl
+
+# Supply pins on the met5 straps as cut
+# The grid's pins cover the met5 straps as first laid, so the pins over the cut macro stretches would stand
+# without metal and too close to the ring straps of the other net. Each supply pin is laid anew on one
+# remaining met5 strap.
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [lindex [$net getBTerms] 0]
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set pins 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $met5} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $met5 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+      $bpin setPlacementStatus FIRM
+      incr pins
+    }
+  }
+  puts "power grid: $net_name pins on $pins met5 straps"
+}

@@ -3,18 +3,28 @@
 # Run
 set flow_threads 8
 
+# Corners
+set corner_views {
+  slow sky130_fd_sc_hd__ss_100C_1v60.lib
+  fast sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+
 # Floorplan
-set core_width [expr {6369 * 0.46}]
-set core_height [expr {770 * 2.72}]
+# Size the core at 1.4 to 1 for about 55% utilization once the tree and repair are in, within 7 mm2 of die.
+set core_width [expr {6687 * 0.46}]
+set core_height [expr {808 * 2.72}]
 set core_margin_x 12.42
 set core_margin_y 13.6
 set west_column 130.0
 set east_column 150.0
 set write_channel 50.0
 set macro_halo 6.0
-# Reach 180 um into the middle band, so that a lane of about 92,000 um2 of cells with padding fills
-# under 60% of its region.
-set lane_region_reach 180.0
+# Reach 280 um into the middle band, so that a lane of about 92,000 um2 of cells with padding fills
+# about half of its region and leaves room for its wires.
+set lane_region_reach 280.0
+# Hold the canceller at the east edge in a block this wide, filled to this density by its own cells.
+set canceller_width 300.0
+set canceller_density 0.30
 set tap_distance 14
 
 # Power grid
@@ -26,3 +36,27 @@ set met5_strap_pitch 27.2
 # Placement
 set place_density 0.62
 set place_seed 1
+set reset_port_names {core_rst_n axil_rst_n}
+
+# Clock tree
+set cts_max_skew 0.45
+# Aim clock pins at 0.25 ns at the slow corner, which is about the 0.15 ns limit at typical.
+set cts_max_slew 0.25
+set cts_cluster_size 64
+set cts_cluster_diameter 150
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
+set clock_balance_step 0.3
+set clock_balance_limit 12
+set hold_margin 0.10
+
+# Routing
+set route_adjustments {met1 0.30 met2 0.25 met3 0.10 met4 0.10}
+# Stop detailed routing after this many seconds, with what is left reported.
+set route_time_limit 1800
+set routed_repair_rounds 3
+set routed_setup_margin 0.20
+set routed_limit_margin 15
+
+# Fill
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

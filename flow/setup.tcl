@@ -14,10 +14,21 @@ read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $platform/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 read_lef $platform/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-# Slow corner views
-read_liberty $platform/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $platform/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-read_liberty $platform/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+# Timing views
+# Stages from the clock tree on read the slow and the fast corner together. The SRAMs have a typical view
+# only, so it serves both corners, derated by the SDC.
+set sram_views [list $platform/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+  $platform/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
+if {[info exists flow_corners] && [llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    read_liberty -corner $corner $platform/lib/[dict get $corner_views $corner]
+    foreach view $sram_views { read_liberty -corner $corner $view }
+  }
+} else {
+  read_liberty $platform/lib/[dict get $corner_views slow]
+  foreach view $sram_views { read_liberty $view }
+}
 
 # Design
 if {[info exists ::env(FLOW_DB)]} {

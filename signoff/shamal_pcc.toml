@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/shamal_pcc/synth/synth.v"
-def = "build/shamal_pcc/3_place.def"
+def = "build/shamal_pcc/6_final.def"
+gds = "build/shamal_pcc/6_final.gds"
 
 # Modes
 [[mode]]
@@ -121,3 +122,17 @@ reason = "scan flops, chains and their output gates are added by the layout flow
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where the last scan chain passes from the core clock to the AXI4-Lite clock"
+
+# Inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "address bits 1:0 are ignored, since every register is a 32-bit word (Shamal-PCC interface, section Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_ref_tdata[12]", "s_axis_ref_tdata[13]", "s_axis_ref_tdata[14]", "s_axis_ref_tdata[15]",
+         "s_axis_ref_tdata[28]", "s_axis_ref_tdata[29]", "s_axis_ref_tdata[30]", "s_axis_ref_tdata[31]",
+         "s_axis_comp_tdata[12]", "s_axis_comp_tdata[13]", "s_axis_comp_tdata[14]", "s_axis_comp_tdata[15]",
+         "s_axis_comp_tdata[28]", "s_axis_comp_tdata[29]", "s_axis_comp_tdata[30]", "s_axis_comp_tdata[31]"]
+reason = "stream inputs carry 12-bit I in tdata[11:0] and 12-bit Q in tdata[27:16]; bits 15:12 and 31:28 are ignored on input (Shamal-PCC interface, section Streams)"
