@@ -1,0 +1,13 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct
+00_previous,2026-12-23,3c66ad8,place,-2.96,-92.30,0.14,,,3594051,59
+01_canceller_region,2026-12-24,3c66ad8+,place,-0.54,-0.95,0.14,,,3601124,59
+02_reset_synchronisers,2026-12-24,3c66ad8+,place,-0.06,-0.06,0.14,,,3590932,59
+03_first_route,2026-12-24,3c66ad8+,global route (failed),0.00,0.00,0.10,50637,,,
+04_routability,2026-12-24,3c66ad8+,place,-0.75,-34.08,0.14,28902,,,
+05_write_channels,2026-12-24,3c66ad8+,place,0.00,0.00,0.14,21844,,3607769,59
+06_outline,2026-12-24,3c66ad8+,place,-0.21,-0.71,0.14,8860,,3617292,54
+07_first_detailed_route,2026-12-24,3c66ad8+,detailed route (stopped),-3.97,,-0.07,15227,292,3656630,54
+08_repair_on_global_routes,2026-12-24,3c66ad8+,detailed route (stopped),-3.61,,-0.22,14520,4405,,
+09_regions_released,2026-12-24,3c66ad8+,place,0.00,0.00,0.14,,,3613642,53
+10_first_clean_route,2026-12-24,3c66ad8+,final (extracted),0.26,0.00,-0.37,5460,132,,
+11_routed,2026-12-24,3c66ad8+,final GDS,0.00,0.00,0.13,3513,0,3690281,55
