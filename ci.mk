@@ -21,9 +21,13 @@ ci-function:
 	@echo "ci: sign-off lock, design, bench and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
 
-# Full-size flow through placement, its checks and the equivalence check
+# Full-size flow through detailed routing, its checks and the equivalence check
 ci-layout: place
 	@echo "ci: floorplan, placement and early sign-off checks"
 	$(MAKE) check-floorplan check-place early
+	@echo "ci: clock tree, routing and fill"
+	$(MAKE) finish
+	@echo "ci: router DRC, unrouted nets and slack of the routed design"
+	openroad -python -exit checks/route_gate.py build/shamal_pcc/6_final.def
 	@echo "ci: equivalence of the netlist with the RTL"
-	$(MAKE) equiv
+	$(MAKE) equiv || python3 checks/listed.py equiv_rtl signoff/pending

@@ -9,7 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 
 def pending_rows(path):
     rows = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         text = line.strip()
         if not text or text.startswith("#"):
             continue
