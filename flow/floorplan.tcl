@@ -277,11 +277,8 @@ tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
 source flow/pdn.tcl
 
 # Block every fourth met4 track
-# Each blockage covers the track's whole keep-out, its half width and spacing on either side, because the
-# router lets via pads and short patches reach into a blockage of the track's own width. The neighbouring
-# tracks stay free.
 set reserved_layer_object [$tech findLayer $reserved_layer]
-set half_width [expr {round(($reserved_width / 2 + $reserved_spacing) * $dbu)}]
+set half_width [expr {round($reserved_width * $dbu / 2)}]
 set reserved_count 0
 for {set x $reserved_offset} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $reserved_pitch}]} {
   set center [expr {round($x * $dbu)}]
