@@ -555,8 +555,15 @@ east and 13.6 um at the north and south gives a die of 2,954.58 by
 2,121.6 um. The first
 synthesis gave 0.864 mm2 of cells, so that macros and cells fill 52.9% of
 this core. The first placement run, with scan flops, taps and repair
-buffers, reports 3.498 mm2 of macros and cells, 57% of the core. The final
-size is fixed at RTL freeze from the measured cell area.
+buffers, reports 3.498 mm2 of macros and cells, 57% of the core.
+
+Global routing of that core overflowed, because only about 450 um of
+height stays free beside each middle macro for the wires that cross the
+die from west to east (run 06 in ``runs/``). The core therefore grew by 5%
+in each direction, to 6,687 sites by 808 rows (3,076.0 by 2,197.8 um), with
+a die of 3,100.9 by 2,225.0 um (6.90 mm2, 1.39:1). The routed layout of
+run 11 fills 54.6% of it. The final size is fixed at RTL freeze from the
+measured cell area, within the 7 mm2 limit.
 
 Macro x phase
 ~~~~~~~~~~~~~
