@@ -291,18 +291,20 @@ What is not covered
 The following is not yet checked by any run or script of the repository,
 or was checked only on an earlier layout:
 
-* the bench on netlists (the sign-off command's gate-level check), from
-  random and all-ones memory contents, which ``unwritten`` and ``zeroing``
-  need to show DR-6 and DR-15 in full; only the RTL runs have passed;
-* coverage of lines and branches, which joins the checks at RTL freeze;
-* the rule report, the clock report and the scan shift on a clean routed
-  database: see ``runs/`` for the routes tried so far;
+* the rule report and the clock report on a layout that passes them: on
+  run 11 both fail (``signoff/pending``), and the layout of run 13 has not
+  been through them all;
+* coverage in continuous integration, which joins it at RTL freeze (the
+  sign-off run of run 11 measured 99.8% of lines and 99.3% of branches);
 * a reset shorter than its minimum length in the top-level bench (the AXI
   unit bench alone tries resets of 1 to 3 ``axil_clk`` cycles);
 * ``NUM_LANES`` other than 8;
 * late samples other than the single one of the ``axi`` run.
 
-The four-state reset check (``checks/reset_xcheck.py``) has run on the
-RTL only. A lost reset that the first synchroniser edge hides can pass it,
+The bench passed on the synthesized and the routed netlists of run 11
+from three random starts and from all ones (the sign-off command's
+gate-level check), and the scan shift passed on the routed netlist. The
+four-state reset check (``checks/reset_xcheck.py``) has run on the RTL
+only. A lost reset that the first synchroniser edge hides can pass it,
 as its own negative test showed, so a pass there is weaker evidence than
 the bench's reset runs.
