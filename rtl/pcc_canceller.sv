@@ -248,8 +248,14 @@ module pcc_canceller #(
     assign entry_q[k] = value_q;
   end
 
-  assign head_i = entry_i[queue_read];
-  assign head_q = entry_q[queue_read];
+  // Register the head of the queue
+  // The head is read only by a composite accepted at least one cycle after its estimate was written
+  // and after the read pointer last moved, because tready is registered and accepts are 32 cycles
+  // apart. The register takes the queue selection out of the subtract-and-saturate cycle.
+  always_ff @(posedge clk) begin
+    head_i <= entry_i[queue_read];
+    head_q <= entry_q[queue_read];
+  end
 
   function automatic logic [POINTER-1:0] advance(input logic [POINTER-1:0] pointer);
     return pointer == POINTER'(QUEUE_DEPTH - 1) ? '0 : pointer + 1'b1;
@@ -431,6 +437,10 @@ module pcc_canceller #(
   output_free: assert property (@(posedge clk) disable iff (!rst_n)
     !comp_valid || !(m_axis_clean_tvalid && !m_axis_clean_tready))
   else $error("canceller: cleaned sample overwritten before it was taken");
+
+  head_current: assert property (@(posedge clk) disable iff (!rst_n)
+    !comp_valid || (head_i == entry_i[queue_read] && head_q == entry_q[queue_read]))
+  else $error("canceller: estimate read before the head register took it");
 
   estimate_present: assert property (@(posedge clk) disable iff (!rst_n)
     !comp_valid || queue_count != '0)

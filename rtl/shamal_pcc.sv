@@ -221,10 +221,47 @@ module shamal_pcc #(
 
   assign core_down = !core_up_axil_n;
 
+  // Copies of the core reset by unit
+  // Each unit takes its reset from a copy placed among its own registers, so that the release reaches
+  // every cleared register within a cycle. One net from the synchroniser to all of them missed
+  // recovery at the slow corner.
+  logic                   sequencer_rst_n;
+  logic                   fine_delay_rst_n;
+  logic                   canceller_rst_n;
+  logic                   updater_rst_n;
+
+  pcc_reset_copy u_sequencer_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_sync_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (sequencer_rst_n)
+  );
+
+  pcc_reset_copy u_fine_delay_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_sync_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (fine_delay_rst_n)
+  );
+
+  pcc_reset_copy u_canceller_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_sync_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (canceller_rst_n)
+  );
+
+  pcc_reset_copy u_updater_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_sync_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (updater_rst_n)
+  );
+
   // Sequencer
   pcc_sequencer u_sequencer (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (sequencer_rst_n),
     .fd_ready         (fd_ready),
     .comp_accept      (comp_accept),
     .set_reg          (set_reg),
@@ -243,7 +280,7 @@ module shamal_pcc #(
   // Fine delay
   pcc_fine_delay u_fine_delay (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (fine_delay_rst_n),
     .scan_en           (scan_en),
     .s_axis_ref_tdata  (s_axis_ref_tdata),
     .s_axis_ref_tvalid (s_axis_ref_tvalid),
@@ -281,9 +318,18 @@ module shamal_pcc #(
     assign lane_delta_i[l] = delta_i[Engine];
     assign lane_delta_q[l] = delta_q[Engine];
 
+    logic lane_rst_n;
+
+    pcc_reset_copy u_lane_reset (
+      .clk       (core_clk),
+      .rst_in_n  (core_rst_sync_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (lane_rst_n)
+    );
+
     pcc_fir_lane #(.LANE(l)) u_lane (
       .clk              (core_clk),
-      .rst_n            (core_rst_sync_n),
+      .rst_n            (lane_rst_n),
       .scan_en          (scan_en),
       .slot_cycle       (slot_cycle),
       .take_next        (take_next),
@@ -318,7 +364,7 @@ module shamal_pcc #(
   // Canceller
   pcc_canceller u_canceller (
     .clk                 (core_clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (canceller_rst_n),
     .scan_en             (scan_en),
     .psum_valid          (psum_valid[0]),
     .psum_i_all          (psum_i_all),
@@ -341,8 +387,8 @@ module shamal_pcc #(
   );
 
   // Count a sent cleaned sample one cycle later, at the east edge
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+  always_ff @(posedge core_clk or negedge canceller_rst_n) begin
+    if (!canceller_rst_n) begin
       sample_event <= 1'b0;
     end else begin
       sample_event <= m_axis_clean_tvalid && m_axis_clean_tready;
@@ -351,9 +397,18 @@ module shamal_pcc #(
 
   // Gradient engines
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_engine
+    logic engine_rst_n;
+
+    pcc_reset_copy u_engine_reset (
+      .clk       (core_clk),
+      .rst_in_n  (core_rst_sync_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (engine_rst_n)
+    );
+
     pcc_gradient_engine #(.ENGINE(e)) u_engine (
       .clk              (core_clk),
-      .rst_n            (core_rst_sync_n),
+      .rst_n            (engine_rst_n),
       .scan_en          (scan_en),
       .slot_cycle       (slot_cycle),
       .xd_valid         (xd_valid),
@@ -377,7 +432,7 @@ module shamal_pcc #(
   // Updater
   pcc_updater u_updater (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (updater_rst_n),
     .scan_en           (scan_en),
     .slot_cycle        (slot_cycle),
     .block_start_next  (block_start_next),
