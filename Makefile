@@ -22,7 +22,8 @@ CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 SIGNOFF_OUT := build/signoff/full
 STAMP = python3 flow/scripts/stamp.py
-LAYOUT_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SDC=$(SDC) FLOW_PLACE_HOOK=$(PLACE_HOOK)
+LAYOUT_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SDC=$(SDC) FLOW_PLACE_HOOK=$(PLACE_HOOK) \
+  FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) FLOW_FINISH_HOOK=$(FINISH_HOOK)
 
 .PHONY: all platform synth equiv floorplan place cts route finish gds image early check-floorplan check-place \
   signoff check-rules check-clocks check-utilization check-scan check-reset clean FORCE
@@ -46,13 +47,13 @@ $(STAMPS)/place: $(STAGES)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(STAGES)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl $(PLACE_HOOK)
 
 $(STAMPS)/cts: $(STAGES)/3_place.odb FORCE
-	@$(STAMP) $@ $(STAGES)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl $(SDC_ALL)
+	@$(STAMP) $@ $(STAGES)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl $(SDC_ALL) $(CTS_HOOK)
 
 $(STAMPS)/route: $(STAGES)/4_cts.odb FORCE
-	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl $(SDC_ALL)
+	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl $(SDC_ALL) $(ROUTE_HOOK)
 
 $(STAMPS)/finish: $(STAGES)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(STAGES)/5_2_route.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/report.tcl $(SDC_ALL)
+	@$(STAMP) $@ $(STAGES)/5_2_route.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/report.tcl $(SDC_ALL) $(FINISH_HOOK)
 
 $(STAMPS)/gds: $(STAGES)/6_final.def FORCE
 	@$(STAMP) $@ $(STAGES)/6_final.def flow/scripts/merge_gds.py $(CELL_GDS)
@@ -121,9 +122,11 @@ runs/layout.png: $(STAGES)/6_final.def flow/scripts/layout_image.tcl
 	python3 flow/scripts/copy_image.py $(FLOW)/layout.png $@
 
 # Sign-off
-# Sign-off run, then the project's own checks; every one runs, and any failure fails the target
+# Sign-off run, then the project's own checks; every one runs, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 signoff: $(STAGES)/6_final.gds
-	status=0; signoff run signoff/shamal_pcc.toml --out $(SIGNOFF_OUT) || status=1; \
+	status=0; signoff run signoff/shamal_pcc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-rules check-clocks check-utilization check-scan check-reset || status=1; \
 	exit $$status
 

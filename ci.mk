@@ -16,10 +16,10 @@ ci-tests:
 	python3 tests/unit/run_unit.py lane --build $(CI_OUT)/unit
 	python3 tests/unit/run_unit.py canceller --build $(CI_OUT)/unit
 
-# Lock, design, bench and mutants by the sign-off command
+# Lock, design, bench, mutants and coverage by the sign-off command
 ci-function:
-	@echo "ci: sign-off lock, design, bench and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
+	@echo "ci: sign-off lock, design, bench, mutants and coverage"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
 # Full-size flow through detailed routing, its checks and the equivalence check
 ci-layout: place

@@ -499,6 +499,15 @@ gets an SLVERR response. The registers that carry data between the two
 domains, and the logic that drives them, take a reset whose assertion and
 release are both synchronised on their own clock.
 
+In the core domain the synchronised reset does not drive the datapath
+directly. Each unit (the sequencer, the fine delay, each lane, the
+canceller, each gradient engine and the updater) takes its reset from a
+``pcc_reset_copy``, a register that is cleared with the synchronised
+reset and released one ``core_clk`` edge after it. The copies are placed
+among their unit's registers, so that the release reaches every cleared
+register within one cycle. All copies release on the same edge, three
+``core_clk`` edges after ``core_rst_n`` rises.
+
 While only the AXI domain is in reset the datapath keeps running, its
 registers keep their values, and any hand-off in progress is dropped.
 While the core domain is in reset no stream transfer is accepted and no AXI
@@ -560,10 +569,32 @@ buffers, reports 3.498 mm2 of macros and cells, 57% of the core.
 Global routing of that core overflowed, because only about 450 um of
 height stays free beside each middle macro for the wires that cross the
 die from west to east (run 06 in ``runs/``). The core therefore grew by 5%
-in each direction, to 6,687 sites by 808 rows (3,076.0 by 2,197.8 um), with
-a die of 3,100.9 by 2,225.0 um (6.90 mm2, 1.39:1). The routed layout of
-run 11 fills 54.6% of it. The final size is fixed at RTL freeze from the
-measured cell area, within the 7 mm2 limit.
+in each direction for the layout runs 06 to 13.
+
+The outline was fixed at RTL freeze from the routed layout of run 13,
+which holds 1,259,179 um2 of standard cells (taps, fill and padding not
+counted) and 2,379,316 um2 of macros, 3,638,495 um2 in all. At 55% the
+core needs 3,638,495 / 0.55 = 6,615,445 um2. With the margins of 12.42 um
+and 13.6 um, a die of height ``h`` and width 1.4 ``h`` holds a core of
+(1.4 ``h`` - 24.84) by (``h`` - 27.2) um, which gives that area at
+``h`` = 2,196.3 um. Rounded to rows of 2.72 um and sites of 0.46 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Core
+     - 6,627 sites by 797 rows, 3,048.42 by 2,167.84 um (6.608 mm2)
+   * - Die
+     - 3,073.26 by 2,195.04 um, 1.400:1
+   * - Die area
+     - 6,745,929 um2 (6.746 mm2, within the 7 mm2 limit)
+   * - Utilization of run 13's area
+     - 55.06%
+
+The later runs measure their own utilization against this core (see the
+status table in the README).
 
 Macro x phase
 ~~~~~~~~~~~~~
@@ -591,11 +622,11 @@ and 6, and 5 and 4, the south pairs. Banks 0, 2, 7 and 5 stand in R90 on
 the west side of their pair, and the others in R270. The two banks of a
 pair face their write-port columns across a channel of 50 um. A west column
 of 130 um and an east column of 150 um stay free of banks. That leaves each
-lane a column of 239.9 um on its bank's read-port side:
+lane a column of 269.6 um on its bank's read-port side:
 
 .. code-block:: text
 
-   lane width = (2,929.74 - 130 - 150 - 4 * 397.5 - 2 * 50) / 4 = 239.9 um
+   lane width = (3,048.42 - 130 - 150 - 4 * 397.5 - 2 * 50) / 4 = 269.6 um
 
 Each lane's cells are held by an inclusive placement region of that width,
 from the core edge to 110 um past its bank into the middle band (239.9 by

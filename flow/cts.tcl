@@ -6,7 +6,7 @@ source $platform/rules/padding.tcl
 source $platform/rules/clock_layers.tcl
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-if {[info exists ::env(FLOW_CTS_HOOK)]} { source $::env(FLOW_CTS_HOOK) }
+source $::env(FLOW_CTS_HOOK)
 
 # Trees for core_clk and axil_clk
 # Both trees come from their own ports and are balanced against each other, since every path between the
@@ -14,7 +14,7 @@ if {[info exists ::env(FLOW_CTS_HOOK)]} { source $::env(FLOW_CTS_HOOK) }
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_slew -apply_ndr none \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -buf_list $cts_buffers
+  -buf_list $cts_buffers {*}$cts_tool_options
 
 # Mean register clock arrival of a clock at the slow corner
 proc mean_latency {clock} {

@@ -5,6 +5,7 @@ source flow/setup.tcl
 source $platform/rules/padding.tcl
 source $platform/rules/clock_layers.tcl
 set block [ord::get_db_block]
+source $::env(FLOW_FINISH_HOOK)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -13,10 +14,8 @@ read_sdc $::env(FLOW_SDC)
 # The tree's routed wires move the clock arrivals against the estimates, mostly on hold, so timing is
 # repaired on extracted parasitics and the changes are routed before fill. The margins cover the sign-off
 # extraction, which reads wires at the slow corner heavier than the flow's nominal rules.
-repair_routed_timing -rounds $routed_repair_rounds -hold_margin $hold_margin -setup_margin $routed_setup_margin \
-  -design_args [list -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin] \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -droute_time_limit $route_time_limit]
+repair_on_extraction $routed_repair_rounds $hold_margin $routed_setup_margin $routed_limit_margin \
+  $platform/rcx_patterns.rules $route_time_limit
 detailed_route -check_only -output_drc $results/6_route_check.rpt
 set violations 0
 if {[file exists $results/6_route_check.rpt]} {

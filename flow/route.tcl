@@ -6,7 +6,7 @@ source $platform/rules/padding.tcl
 source $platform/rules/clock_layers.tcl
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-if {[info exists ::env(FLOW_ROUTE_HOOK)]} { source $::env(FLOW_ROUTE_HOOK) }
+source $::env(FLOW_ROUTE_HOOK)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
@@ -50,7 +50,7 @@ proc clock_branch_nets {block ports} {
   return $branches
 }
 set branches [clock_branch_nets $block {core_clk axil_clk}]
-set_net_routing -layers met3-met4 [lmap net $branches {$net getName}]
+keep_net_layers [lmap net $branches {$net getName}] met3-met4
 puts "route: [llength $branches] clock branch nets kept to met3 and met4"
 
 # Global route

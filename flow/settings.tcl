@@ -10,9 +10,9 @@ set corner_views {
 }
 
 # Floorplan
-# Size the core at 1.4 to 1 for about 55% utilization once the tree and repair are in, within 7 mm2 of die.
-set core_width [expr {6687 * 0.46}]
-set core_height [expr {808 * 2.72}]
+# Outline fixed at RTL freeze: 1.4 to 1 at 55% of the cell and macro area measured on a routed layout
+set core_width [expr {6627 * 0.46}]
+set core_height [expr {797 * 2.72}]
 set core_margin_x 12.42
 set core_margin_y 13.6
 set west_column 130.0

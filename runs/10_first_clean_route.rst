@@ -43,5 +43,5 @@ Fixes for run 11
 ----------------
 
 * The supply pins are laid anew on the met5 straps as cut.
-* Timing is repaired on extracted wires after detailed routing (repair_routed_timing, with the hold
+* Timing is repaired on extracted wires after detailed routing (the router's routed repair, with the hold
   margin of the flow), and the changes are routed before fill.

@@ -4,7 +4,7 @@ Run 11: routed and filled, with repair on extracted wires
 What was run
 ------------
 
-Run 10's flow with the supply pins laid anew on the cut met5 straps, and with repair_routed_timing after
+Run 10's flow with the supply pins laid anew on the cut met5 straps, and with the router's routed repair after
 detailed routing (three rounds at most, hold margin 0.10 ns, on the flow's nominal extraction rules).
 The full sign-off run was started on this database and its GDS.
 

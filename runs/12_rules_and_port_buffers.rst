@@ -12,8 +12,8 @@ Fix
 
 * Placement puts a buffer on every input and output port before the first repair (128 inputs and 77
   outputs got one).
-* Before global routing, each clock net that feeds further clock cells is held to met3 and met4 with
-  ``set_net_routing`` (655 nets), also where it is short.
+* Before global routing, each clock net that feeds further clock cells is held to met3 and met4 by the
+  router's per-net layer setting (655 nets), also where it is short.
 * The final stage reads the padding rules before its repair, and the route stage legalises after antenna
   repair, so that hold buffers and diodes keep out of padding sites.
 * The reserved-track blockages were widened from 0.3 um to the full 0.9 um keep-out.
