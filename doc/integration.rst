@@ -166,9 +166,9 @@ power figures are recorded in ``runs/``.
 Outline and views
 -----------------
 
-The current outline is a die of 2,954.58 by 2,121.6 um around a core of
-2,929.74 by 2,094.4 um. It is fixed at RTL freeze from the measured cell
-area, and the final figures are recorded in ``runs/``.
+The outline is fixed: a die of 3,073.26 by 2,195.04 um (6.746 mm2)
+around a core of 3,048.42 by 2,167.84 um. The specification derives it
+from the measured cell area.
 
 The Makefile builds the platform copy with the rules, the synthesized
 netlist, the floorplan and the placed design (as DEF), the equivalence

@@ -629,58 +629,22 @@ lane a column of 269.6 um on its bank's read-port side:
    lane width = (3,048.42 - 130 - 150 - 4 * 397.5 - 2 * 50) / 4 = 269.6 um
 
 Each lane's cells are held by an inclusive placement region of that width,
-from the core edge to 110 um past its bank into the middle band (239.9 by
-589.8 um). The middle band lies between the two rows, 1,134.84 um high.
+from the core edge to 280 um past its bank into the middle band (269.6 by
+759.7 um). The middle band lies between the two rows, 1,208.28 um high.
 The window stands in R270 at the west edge of the band, and the gradient
 histories of engine 0 (R270) and engine 1 (R90) stand at 30% and 70% of
 the core width, so that their read ports face the engines and the
 updater between them. All three are centred in the band on a row
-boundary. The canceller is held in a region from 20 um east of engine 1's
-history to the east core edge, across the middle band. The first relay
-register of each partial sum stays out of that region, so that it settles
-midway along the row. Every macro has a placement halo of 6 um, and taps
-stand every 14 um.
+boundary. The canceller is held in a region 300 um wide at the east core
+edge, centred on the middle band and as tall as its synthesized cells need
+at 30% density (416.2 um in the floorplan of run 14). The relay registers
+of the partial sums stay out of that region, so that they settle midway
+along the rows. Every macro has a placement halo of 6 um, and taps stand
+every 14 um.
 
 Each region's density must stay under about 60% after placement, padding
-included. A lane's 59,311 um2 of synthesized cells fill 42% of its region.
-Scan flops, padding and repair raise that to about 57%. The middle band
-holds the two engines, the updater, the fine delay and the register file,
-333,000 um2 of synthesized cells in about 1,270,000 um2 of free area. The
-first placement run gave these densities:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Zone
-     - Cells
-     - Cell area with padding
-     - Free area
-     - Density
-   * - Lane regions 0 to 7
-     - 6,882 to 7,066 each
-     - 79,700 to 80,920 um2 each
-     - 139,033 to 142,656 um2 each
-     - 56.2% to 57.3%
-   * - Canceller region
-     - 17,040
-     - 73,350 um2
-     - 918,706 um2
-     - 8.0%
-   * - West column
-     - 2,446
-     - 4,531 um2
-     - 183,858 um2
-     - 2.5%
-   * - Middle band
-     - 50,538
-     - 469,054 um2
-     - 1,268,598 um2
-     - 37.0%
-   * - Rest of the rows
-     - 4,021
-     - 17,532 um2
-     - 254,888 um2
-     - 6.9%
+included. The placement stage writes the density of every region to
+``3_1_density.txt`` beside its database.
 
 Pins
 ~~~~
