@@ -12,9 +12,11 @@ source $::env(FLOW_CTS_HOOK)
 # Both trees come from their own ports and are balanced against each other, since every path between the
 # two clocks is timed. The SRAM clock pins stay on the register tree of their clock.
 estimate_parasitics -placement
+tree_begin
 clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_slew -apply_ndr none \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -buf_list $cts_buffers {*}$cts_tool_options
+tree_end
 
 # Mean register clock arrival of a clock at the slow corner
 proc mean_latency {clock} {

@@ -108,6 +108,23 @@ proc legalise {block label} {
 # Put a buffer on every switching port, so that the port's wire ends at one cell next to its pin.
 buffer_ports -inputs -outputs
 
+# Scan output buffers
+# The port buffers leave out the scan outputs, which case analysis holds at 0 in functional mode, so each
+# gets its buffer by hand next to its pin on the south edge.
+set port_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} { error "place: [$bterm getName] has [llength $loads] cell pins on its net" }
+  if {[string match *__buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set index [string trim [string range [$bterm getName] 8 end] {[]}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -buffer_name scan_out_buffer_$index -net_name scan_out_port_$index \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $port_dbu}] [expr {[$box yMax] / double($port_dbu) + 10.0}]]
+}
+
 # Electrical repair and first legal placement
 estimate_parasitics -placement
 repair_design
