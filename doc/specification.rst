@@ -502,8 +502,10 @@ release are both synchronised on their own clock.
 In the core domain the synchronised reset does not drive the datapath
 directly. Each unit (the sequencer, the fine delay, each lane, the
 canceller, each gradient engine and the updater) takes its reset from a
-``pcc_reset_copy``, a register that is cleared with the synchronised
-reset and released one ``core_clk`` edge after it. The copies are placed
+``pcc_reset_copy``, a further stage of the synchroniser. It is cleared by
+``core_rst_n`` like the synchroniser's own stages and loads the
+synchroniser's last stage, so that it is released one ``core_clk`` edge
+after it. The copies are placed
 among their unit's registers, so that the release reaches every cleared
 register within one cycle. All copies release on the same edge, three
 ``core_clk`` edges after ``core_rst_n`` rises.

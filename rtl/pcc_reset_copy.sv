@@ -2,18 +2,21 @@
 module pcc_reset_copy (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic sync_n,
   input  logic scan_mode,
   output logic rst_out_n
 );
 
   logic held_n;
 
-  // Assert with the synchronised reset, release one edge later
+  // Assert with the reset pin, release one edge after the synchroniser
+  // The copy is a further stage of the synchroniser, so its release is a data path of one cycle from
+  // the synchroniser's last stage, which the layout's timing repair buffers like any other.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       held_n <= 1'b0;
     end else begin
-      held_n <= 1'b1;
+      held_n <= sync_n;
     end
   end
 

@@ -224,7 +224,7 @@ module shamal_pcc #(
   // Copies of the core reset by unit
   // Each unit takes its reset from a copy placed among its own registers, so that the release reaches
   // every cleared register within a cycle. One net from the synchroniser to all of them missed
-  // recovery at the slow corner.
+  // recovery at the slow corner, and so did a copy cleared by the synchroniser across the die.
   logic                   sequencer_rst_n;
   logic                   fine_delay_rst_n;
   logic                   canceller_rst_n;
@@ -232,28 +232,32 @@ module shamal_pcc #(
 
   pcc_reset_copy u_sequencer_reset (
     .clk       (core_clk),
-    .rst_in_n  (core_rst_sync_n),
+    .rst_in_n  (core_rst_n),
+    .sync_n    (core_rst_sync_n),
     .scan_mode (scan_mode),
     .rst_out_n (sequencer_rst_n)
   );
 
   pcc_reset_copy u_fine_delay_reset (
     .clk       (core_clk),
-    .rst_in_n  (core_rst_sync_n),
+    .rst_in_n  (core_rst_n),
+    .sync_n    (core_rst_sync_n),
     .scan_mode (scan_mode),
     .rst_out_n (fine_delay_rst_n)
   );
 
   pcc_reset_copy u_canceller_reset (
     .clk       (core_clk),
-    .rst_in_n  (core_rst_sync_n),
+    .rst_in_n  (core_rst_n),
+    .sync_n    (core_rst_sync_n),
     .scan_mode (scan_mode),
     .rst_out_n (canceller_rst_n)
   );
 
   pcc_reset_copy u_updater_reset (
     .clk       (core_clk),
-    .rst_in_n  (core_rst_sync_n),
+    .rst_in_n  (core_rst_n),
+    .sync_n    (core_rst_sync_n),
     .scan_mode (scan_mode),
     .rst_out_n (updater_rst_n)
   );
@@ -322,7 +326,8 @@ module shamal_pcc #(
 
     pcc_reset_copy u_lane_reset (
       .clk       (core_clk),
-      .rst_in_n  (core_rst_sync_n),
+      .rst_in_n  (core_rst_n),
+      .sync_n    (core_rst_sync_n),
       .scan_mode (scan_mode),
       .rst_out_n (lane_rst_n)
     );
@@ -401,7 +406,8 @@ module shamal_pcc #(
 
     pcc_reset_copy u_engine_reset (
       .clk       (core_clk),
-      .rst_in_n  (core_rst_sync_n),
+      .rst_in_n  (core_rst_n),
+      .sync_n    (core_rst_sync_n),
       .scan_mode (scan_mode),
       .rst_out_n (engine_rst_n)
     );
