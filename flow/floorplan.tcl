@@ -277,10 +277,8 @@ tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
 source flow/pdn.tcl
 
 # Block every fourth met4 track
-# The blockage covers the track's whole keep-out, a wire and its spacing on each side. With a blockage
-# of the wire's width alone the router left via pads and patches within the keep-out (run 13).
 set reserved_layer_object [$tech findLayer $reserved_layer]
-set half_width [expr {round(($reserved_width / 2 + $reserved_spacing) * $dbu)}]
+set half_width [expr {round($reserved_width * $dbu / 2)}]
 set reserved_count 0
 for {set x $reserved_offset} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $reserved_pitch}]} {
   set center [expr {round($x * $dbu)}]

@@ -23,8 +23,10 @@ set macro_halo 6.0
 # about half of its region and leaves room for its wires.
 set lane_region_reach 280.0
 # Hold the canceller at the east edge in a block this wide, filled to this density by its own cells.
-set canceller_width 300.0
-set canceller_density 0.30
+# The partial-sum buses enter it across its west, north and south edges, which overflowed in run 14's
+# global route at 300 um and 30%, so the block is half as wide again and about 30% taller.
+set canceller_width 450.0
+set canceller_density 0.18
 set tap_distance 14
 
 # Power grid
