@@ -720,3 +720,23 @@ Static IR drop must stay under 2% of the supply on each rail, with 4 mA
 for each 256x32 macro and 5 mA for each 512x32 macro (47 mA for the
 eleven) and the cells' current from the workload's activity. The figures
 from the routed layout are recorded in ``runs/``.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``7f95176`` (2026-12-24), after the layout
+runs 11 to 14 and the sign-off checks on them had called for the reset
+copies and the registered queue head. The outline in the section
+Floorplan was fixed at the same time. From then on an RTL change needs a
+reason from a report, a review or a failing test, and each one is listed
+in the table below with that reason.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - none
+     -
+     -
