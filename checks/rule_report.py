@@ -42,7 +42,8 @@ def wire_shapes(net):
             if shape.isVia():
                 yield from via_boxes(shape.getTechVia() or shape.getVia(), shape.getViaXY())
             else:
-                yield shape.getTechLayer().getName(), shape
+                # Copy the box, since the iterator fills the same shape object at every step
+                yield shape.getTechLayer().getName(), odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
 
 
 def special_shapes(net):

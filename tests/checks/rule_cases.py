@@ -31,7 +31,7 @@ def stack(layer_from, x, y):
     return text
 
 
-def make_case(path, trunk_layer="met3", padding_neighbour="fill_1", data_x=2300):
+def make_case(path, trunk_layer="met3", padding_neighbour="fill_1", data_x=2300, data_tail=False):
     """Write a small routed DEF: a two-level clock tree, a padded scan flop and a met4 data wire."""
     place = {
         "root": ("clkbuf_4", 4600, 2720),
@@ -88,7 +88,12 @@ def make_case(path, trunk_layer="met3", padding_neighbour="fill_1", data_x=2300)
 
     # A met4 data wire, beside or on a reserved track
     lines += ["- data ( flop0 Q ) ( flop1 D )",
-              f"  + ROUTED met4 ( {data_x} 16000 ) ( {data_x} 24000 ) ;", "END NETS"]
+              f"  + ROUTED met4 ( {data_x} 16000 ) ( {data_x} 24000 )"]
+    if data_tail:
+        # Add a second met4 segment between reserved tracks, so that the net's last shape is clear
+        lines.append(f"      NEW met4 ( {data_x + 1840} 16000 ) ( {data_x + 1840} 20000 )")
+    lines[-1] += " ;"
+    lines.append("END NETS")
 
     # A met4 supply strap between reserved tracks
     lines += ["SPECIALNETS 1 ;", "- VPWR + USE POWER",

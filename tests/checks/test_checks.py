@@ -67,6 +67,7 @@ def test_rule_report_clean(platform, tmp_path):
     ({"trunk_layer": "met2"}, ["clock-layer faults"]),
     ({"padding_neighbour": "buf_1"}, ["padding sites taken"]),
     ({"data_x": 4140}, ["on reserved tracks"]),
+    ({"data_x": 4140, "data_tail": True}, ["on reserved tracks"]),
 ])
 def test_rule_report_broken(platform, tmp_path, change, words):
     case = rule_cases.make_case(str(tmp_path / "broken.def"), **change)
