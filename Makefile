@@ -25,10 +25,10 @@ STAMP = python3 flow/scripts/stamp.py
 LAYOUT_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SDC=$(SDC) FLOW_PLACE_HOOK=$(PLACE_HOOK) \
   FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) FLOW_FINISH_HOOK=$(FINISH_HOOK)
 
-.PHONY: all platform synth equiv floorplan place cts route finish gds image early check-floorplan check-place \
+.PHONY: all platform synth equiv floorplan place cts route finish gds views image early check-floorplan check-place \
   signoff check-rules check-clocks check-utilization check-scan check-reset clean FORCE
 
-all: gds equiv check-floorplan check-place early
+all: gds views equiv check-floorplan check-place early
 
 # Content stamps
 $(STAMPS)/platform: FORCE
@@ -113,6 +113,13 @@ $(STAGES)/6_final.gds: $(STAMPS)/gds
 	  -rd cell_files="$(CELL_GDS)" -r flow/scripts/merge_gds.py > $(STAGES)/6_gds.log 2>&1 || (tail -5 $(STAGES)/6_gds.log; exit 1)
 	mv $@.part $@
 	tail -2 $(STAGES)/6_gds.log
+
+# Hand-off views from the routed and filled layout
+# 6_final.v and 6_final.spef are written with 6_final.def, and flow/views.tcl checks that all four inputs exist.
+views: $(STAGES)/views/shamal_pcc.lef
+$(STAGES)/views/shamal_pcc.lef: $(STAGES)/6_final.def $(STAGES)/6_final.gds flow/views.tcl flow/scripts/views_lef.py \
+  flow/settings.tcl $(SDC_ALL) $(PLATFORM)/rules.json
+	FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_VIEWS=$(STAGES)/views openroad -exit -no_init flow/views.tcl
 
 # Layout picture
 image: runs/layout.png

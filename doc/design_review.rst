@@ -138,3 +138,15 @@ Bench runs are named by their ``+test=`` argument (see
      - Three samples may be outstanding and the canceller queues three
        estimates.
      - ``workload`` and ``lead_phases`` with no late sample
+   * - DR-18
+     - The kit's SRAM macros draw met4 inside their outlines, over the
+       reserved tracks that cross them. In the layout of run 15, 580 of the
+       835 reserved tracks have met4 within the keep-out inside an SRAM,
+       and only 255 are free over the block's whole height.
+     - major
+     - None in the block, since the macro layouts are the kit's. The
+       abstract keeps each of those tracks obstructed over the SRAM, and
+       the integration notes tell the chip to cross the SRAM columns on
+       met5 or to go round them. The chip's yield rule needs a decision for
+       blocks with kit SRAMs.
+     - abstract check of ``make views`` (run 15)

@@ -145,7 +145,11 @@ block for chip nets that cross it. These tracks stand at
 ``x = 0.46 + 3.68 k`` um from the block's origin and are 0.3 um wide. The
 block keeps its own wires and vias off them, and its met4 power straps
 stand midway between them. You may route chip nets across the block on these tracks
-only. The block uses met1 to met4 for its signals and met4 and met5 for
+only. Note that the kit's SRAM macros draw met4 inside their own
+outlines, so a reserved track is blocked wherever it crosses an SRAM. In
+run 15, 255 of the 835 reserved tracks are free over the block's whole
+height, and the abstract obstructs the others over each SRAM that they
+cross. The block uses met1 to met4 for its signals and met4 and met5 for
 its power. Its supply pins are its met5 straps, 1.6 um wide at a pitch of
 27.2 um, running east to west over the whole block.
 
@@ -170,28 +174,149 @@ The outline is fixed: a die of 3,073.26 by 2,195.04 um (6.746 mm2)
 around a core of 3,048.42 by 2,167.84 um. The specification derives it
 from the measured cell area.
 
-The Makefile builds the platform copy with the rules, the synthesized
-netlist, the floorplan and the placed design (as DEF), the equivalence
-check of the netlist and the floorplan and placement checks. The hand-off
-views are planned as further Makefile targets, and none of them is built
-yet:
+Run ``make views`` to build the hand-off views from the routed and filled
+layout. The target reads the flow's final DEF, netlist, SPEF and GDS and
+writes the views to ``build/shamal_pcc/views/``. Each timing view and each
+mode is written in an OpenROAD session of its own, because a session with
+several corners loaded gives the fast view the slow delays. The folder is
+moved into place only when every step has passed, and
+``views/work/`` keeps the log of each step.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
+     - Made by
    * - GDS
-     - the routed and filled layout
+     - ``shamal_pcc.gds``
+     - the routed and filled layout, merged with the kit's cell and SRAM
+       layouts
+     - a copy of the flow's final GDS
    * - LEF
-     - the abstract with pins, obstructions and the reserved tracks
+     - ``shamal_pcc.lef``
+     - the abstract with size, pins, supply pins and obstructions
+     - ``flow/scripts/views_lef.py``, from the final DEF and GDS
    * - Liberty
-     - timing views at the slow and fast corners
+     - ``shamal_pcc_ss_100C_1v60.lib``, ``shamal_pcc_ff_n40C_1v95.lib``
+     - timing models at the slow and the fast corner
+     - OpenSTA's ``write_timing_model``
    * - Netlist
-     - the routed netlist with scan
+     - ``shamal_pcc.v``, ``shamal_pcc_power.v``
+     - the routed netlist with scan, without and with supply connections
+     - a copy of the flow's final netlist, and ``write_verilog
+       -include_pwr_gnd`` from the final DEF
    * - SPEF
-     - parasitics of the routed layout
+     - ``shamal_pcc.spef``
+     - parasitics of the routed wires
+     - a copy of the flow's final extraction
    * - SDC
-     - constraints of the functional and scan shift modes (their sources
-       are ``constraints/shamal_pcc.sdc`` and
-       ``constraints/shamal_pcc_shift.sdc``)
+     - ``shamal_pcc_func.sdc``, ``shamal_pcc_shift.sdc``
+     - constraints of the functional and the scan shift mode
+     - ``write_sdc`` from ``constraints/shamal_pcc.sdc`` and
+       ``constraints/shamal_pcc_shift.sdc``
+
+Abstract
+~~~~~~~~
+
+The abstract is a ``CLASS BLOCK`` macro of the die's size with its origin
+at the die's lower left corner. It lists every port of the layout with
+its shapes, on met2 for the south edge and on met3 for the east and west
+edges. The supply pins ``VDD`` and ``VSS`` carry the names that the layout
+uses, and their shapes are the met5 straps. The obstructions are as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Obstruction
+   * - li1, met1
+     - the whole block
+   * - met2, met3
+     - the whole block, except each pin and the layer's minimum spacing
+       around it
+   * - met4
+     - the whole block, except a band 0.45 um either side of each reserved
+       track's centre (half the 0.3 um track plus its 0.3 um spacing)
+   * - met5
+     - none, so you can route between the straps
+
+Each signal pin carries the antenna areas of the cells on its net inside
+the block. An input gives the gate area of the cells that it drives, and
+an output the diffusion area of its driver. The areas come from the cell
+and SRAM LEFs, and the block's own wires add no partial metal area.
+
+A reserved band stays obstructed wherever the layout's own met4 lies
+inside it. The script finds that met4 in the final GDS, so the abstract
+matches the layout that you stream in. Every SRAM macro of the kit has met4
+inside its outline, and the reserved tracks that cross an SRAM are
+therefore obstructed over it. The log ``views/work/abstract.log`` gives the
+number of tracks that are open over the block's whole height. The abstract
+allows only a flip about the x axis, because any other turn or flip moves
+the reserved tracks off their x positions.
+
+Timing models and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models are made from the routed netlist and the flow's SPEF,
+with the functional constraints and propagated clocks. The slow model uses
+``sky130_fd_sc_hd__ss_100C_1v60`` and the fast model
+``sky130_fd_sc_hd__ff_n40C_1v95``. Both use the SRAMs' typical view and the
+same SPEF, which is the flow's nominal extraction. The script reads a
+run-time copy of the constraints without the ``set_driving_cell`` lines,
+because a driving cell would add its own delay to every arc of the model.
+The inputs therefore switch ideally, and your own driver adds its delay in
+the chip's timing.
+
+Each model holds the clock's insertion delay at both clock ports (as
+minimum and maximum clock tree paths), the setup and hold time of each
+input against its clock, and each output's delay from its clock as a table
+over the load. The models contain the block's own derates, which are 5%
+on-chip variation and a further 10% on the SRAMs, but no clock
+uncertainty. They describe the functional mode only, so ``scan_en``,
+``scan_mode`` and ``scan_out`` have no arcs, and neither have the input
+bits that the logic does not read. The reset ports have only the setup
+arcs of their one-period bound.
+
+The SDC files are written by ``write_sdc`` after ``set_propagated_clock``,
+in a session that reads the routed netlist and the SPEF at the slow corner.
+Each port delay names the register whose clock arrival is nearest the mean
+at that corner as its reference pin, so the files need no other script.
+They keep the driving cell and load of every port.
+
+Checks
+~~~~~~
+
+``make views`` fails if an input is missing or any step fails. It checks
+the views as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+   * - LEF
+     - OpenROAD's LEF reader reads the abstract back. Its size and every
+       pin's name, direction, use, shapes and antenna areas must equal the
+       layout's. li1
+       and met1 must be covered whole, and met2 and met3 may be open only
+       near the pins. Every met4 obstruction on a reserved track must lie
+       over met4 of the GDS within the band. The check fails on the
+       abstract of ``write_abstract_lef -bloat_occupied_layers``, which
+       covers met4 whole.
+   * - Liberty
+     - Each model's pins and their directions must equal the abstract's
+       signal pins.
+   * - Netlist
+     - The netlist with supplies must connect as many ``VPWR`` pins to
+       ``VDD`` as ``VGND`` pins to ``VSS``.
+   * - SDC
+     - Each file must create both clocks and set port delays, and every
+       port, pin and library cell that it names must exist in the design.
+
+The target does not check the models' arcs against a flat timing of the
+block inside a chip, and no chip has been routed against the abstract. The
+netlist with supplies is not compared with the layout by LVS. The GDS and the SPEF are copies, and sign-off
+checks the layout and extracts its own parasitics at each corner.
