@@ -47,7 +47,7 @@ $(STAMPS)/place: $(STAGES)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(STAGES)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl $(PLACE_HOOK)
 
 $(STAMPS)/cts: $(STAGES)/3_place.odb FORCE
-	@$(STAMP) $@ $(STAGES)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl $(SDC_ALL) $(CTS_HOOK)
+	@$(STAMP) $@ $(STAGES)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl $(SDC_ALL) $(CTS_HOOK)
 
 $(STAMPS)/route: $(STAGES)/4_cts.odb FORCE
 	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl $(SDC_ALL) $(ROUTE_HOOK)

@@ -9,13 +9,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source $::env(FLOW_CTS_HOOK)
 
 # Trees for core_clk and axil_clk
-# Both trees come from their own ports and are balanced against each other, since every path between the
-# two clocks is timed. The SRAM clock pins stay on the register tree of their clock.
-estimate_parasitics -placement
+# core_clk runs from its port through an H-tree of inverters to a tap in each region. Both trees are
+# padded to the later of the two, since every path between the two clocks is timed. The SRAM clock pins
+# stay on the register tree of their clock.
 tree_begin
-clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_slew -apply_ndr none \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -buf_list $cts_buffers {*}$cts_tool_options
+source flow/clock_trunk.tcl
 tree_end
 
 # Mean register clock arrival of a clock at the slow corner

@@ -58,7 +58,8 @@ set route_adjustments {met1 0.30 met2 0.25 met3 0.10 met4 0.10}
 set route_time_limit 1800
 set routed_repair_rounds 3
 set routed_setup_margin 0.20
-set routed_limit_margin 15
+# The sign-off extraction found 4 pins up to 10% over the slew limit where the routed repair had kept 15%.
+set routed_limit_margin 25
 
 # Fill
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
