@@ -25,7 +25,20 @@ define equiv_run
 	cp $(word 1,$(5)) $(1)/in/sram_256x32.lib
 	cp $(word 2,$(5)) $(1)/in/sram_512x32.lib
 	cp tools/equiv.yaml.in $(1)/job.yaml
-	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+	cd $$(realpath $(1)); status=0; $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; tail -5 run.log; exit $$status
+endef
+
+# Equivalence of the routed netlist with the synthesized one, without the scan outputs: work folder, routed netlist,
+# synthesized netlist, slow cell library, macro views
+define equiv_routed_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	python3 tools/equiv_drop_ports.py $(3) $(1)/in/synth.v --top shamal_pcc --port scan_out
+	python3 tools/equiv_drop_ports.py $(2) $(1)/in/net.v --top shamal_pcc --port scan_out
+	cp $(4) $(1)/in/cells.lib
+	cp $(word 1,$(5)) $(1)/in/sram_256x32.lib
+	cp $(word 2,$(5)) $(1)/in/sram_512x32.lib
+	cp tools/equiv_routed.yaml.in $(1)/job.yaml
+	cd $$(realpath $(1)); status=0; $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; tail -5 run.log; exit $$status
 endef
 
 # Simulator command of the reset X check
