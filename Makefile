@@ -25,10 +25,10 @@ STAMP = python3 flow/scripts/stamp.py
 LAYOUT_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SDC=$(SDC) FLOW_PLACE_HOOK=$(PLACE_HOOK) \
   FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) FLOW_FINISH_HOOK=$(FINISH_HOOK)
 
-.PHONY: all platform synth equiv floorplan place cts route finish gds views image early check-floorplan check-place \
+.PHONY: all platform synth equiv equiv-routed floorplan place cts route finish gds views image early check-floorplan check-place \
   signoff check-rules check-clocks check-utilization check-scan check-reset clean FORCE
 
-all: gds views equiv check-floorplan check-place early
+all: gds views equiv equiv-routed check-floorplan check-place early
 
 # Content stamps
 $(STAMPS)/platform: FORCE
@@ -38,7 +38,10 @@ $(STAMPS)/synth: $(PLATFORM)/rules.json FORCE
 	@$(STAMP) $@ $(RTL) design.json tools/synth.tcl $(SDC_ALL) $(PLATFORM)/rules.json
 
 $(STAMPS)/equiv: $(STAGES)/synth/synth.v FORCE
-	@$(STAMP) $@ $(STAGES)/synth/synth.v tools/equiv.yaml.in
+	@$(STAMP) $@ $(STAGES)/synth/synth.v $(RTL) tools/equiv.yaml.in
+
+$(STAMPS)/equiv-routed: $(STAGES)/6_final.def FORCE
+	@$(STAMP) $@ $(STAGES)/6_final.v $(STAGES)/synth/synth.v tools/equiv_routed.yaml.in tools/equiv_drop_ports.py
 
 $(STAMPS)/floorplan: $(STAGES)/synth/synth.v FORCE
 	@$(STAMP) $@ $(STAGES)/synth/synth.v $(PLATFORM)/rules.json $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/macro_power.tcl $(SDC_ALL)
@@ -74,6 +77,12 @@ $(STAGES)/synth/synth.v: $(STAMPS)/synth
 equiv: $(FLOW)/equiv/passed
 $(FLOW)/equiv/passed: $(STAMPS)/equiv
 	$(call equiv_run,$(FLOW)/equiv,$(STAGES)/synth/synth.v,$(STAGES)/synth/hints,$(SLOW_LIB),$(MACRO_LIBS),$(RTL))
+	touch $@
+
+# Equivalence check of the routed netlist, through the synthesized one
+equiv-routed: $(FLOW)/equiv_routed/passed
+$(FLOW)/equiv_routed/passed: $(STAMPS)/equiv-routed $(FLOW)/equiv/passed
+	$(call equiv_routed_run,$(FLOW)/equiv_routed,$(STAGES)/6_final.v,$(STAGES)/synth/synth.v,$(SLOW_LIB),$(MACRO_LIBS))
 	touch $@
 
 # Floorplan, scan flops and power grid

@@ -29,5 +29,5 @@ ci-layout: place
 	$(MAKE) finish
 	@echo "ci: router DRC, unrouted nets and slack of the routed design"
 	openroad -python -exit checks/route_gate.py build/shamal_pcc/6_final.def
-	@echo "ci: equivalence of the netlist with the RTL"
-	$(MAKE) equiv || python3 checks/listed.py equiv_rtl signoff/pending
+	@echo "ci: equivalence of the synthesized netlist with the RTL, and of the routed netlist with it"
+	$(MAKE) equiv equiv-routed
