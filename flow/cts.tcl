@@ -5,7 +5,7 @@ source flow/setup.tcl
 source $platform/rules/padding.tcl
 source $platform/rules/clock_layers.tcl
 set block [ord::get_db_block]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 source $::env(FLOW_CTS_HOOK)
 
 # Trees for core_clk and axil_clk

@@ -6,7 +6,7 @@ source $platform/rules/padding.tcl
 source $platform/rules/clock_layers.tcl
 set block [ord::get_db_block]
 source $::env(FLOW_FINISH_HOOK)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 

@@ -5,9 +5,10 @@ source $platform/rules/padding.tcl
 source $platform/rules/clock_layers.tcl
 set block [ord::get_db_block]
 
-# Tie cell padding
-# Keep a site free beside each tie cell, because a tie cell abutting some gates breaks the npc spacing rule.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Npc padding
+# Keep a site free beside each tie cell and each and2_0, because they break the npc spacing rule where
+# they abut some gates.
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
 # Tool settings of this stage
 if {[info exists ::env(FLOW_PLACE_HOOK)]} { source $::env(FLOW_PLACE_HOOK) }

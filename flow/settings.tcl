@@ -37,6 +37,9 @@ set met5_strap_pitch 27.2
 
 # Placement
 set place_density 0.62
+# Cells whose npc shapes break the npc spacing rule when they abut some gates: a tie cell, and the
+# smallest AND gate, at which run 15's sign-off found all 11 npc.2 markers.
+set npc_padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set place_seed 1
 set reset_port_names {core_rst_n axil_rst_n}
 

@@ -39,3 +39,17 @@ taken, in cycle 22, where that bit is 0, so every read is the same.
 
 Neither of these two changes a port value for any input, by the reasoning
 above. No formal proof was run on them.
+
+After the RTL freeze
+--------------------
+
+The sign-off run of run 15 (RTL ``7f95176``) drew the mutants anew for the
+changed RTL and caught enough to pass, with three survivors: 7 and 105 as
+above, and a new 13 that removes the clear of lane 5's reset copy
+(``pcc_reset_copy``). Without its clear the copy still loads the
+synchroniser's last stage, which is 0 throughout a core reset, so it
+follows the reset one core_clk edge later. The specification requires at
+least 8 core_clk cycles of reset with the clock running, so the lane is
+cleared long before the release, and it leaves reset on the same edge as
+the other units. No port value differs, by this reasoning. No formal proof
+and no test with a stopped clock was run on it.

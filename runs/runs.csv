@@ -14,3 +14,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 12_rules_and_port_buffers,2026-12-24,3c66ad8+,final (extraction refused),0.23,0.00,0.10,5607,2,,
 13_routed_final,2026-12-24,3c66ad8+,final GDS,0.22,0.00,0.14,3636,0,3709180,55
 14_fixed_outline,2026-12-24,9a6cfdb,final (extracted),-0.94,,0.09,6587,3,3682394,56
+15_signed_layout_first,2026-12-24,9c84c93,final GDS (sign-off run),0.21,0.00,0.10,4201,0,3680080,56
+16_clock_trunk,2026-12-24,f403ff6,final (extracted),0.22,0.00,0.10,4615,0,3692159,56
