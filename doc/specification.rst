@@ -674,6 +674,28 @@ the leaf level are routed on met3 and met4 only, which the flow's copy of
 the kit settings sets for the router. The trunks therefore run on met4
 north and south and on met3 east and west.
 
+The tree builder's own tree reached the latest ``core_clk`` register at
+5.35 ns at ss (run 15), because it padded every branch to its slowest one.
+The clock stage therefore builds the trunk itself:
+
+* An H-tree of ``clkinv_16`` runs from a buffer at the ``core_clk`` port
+  to a tap at the middle of each of 8 by 8 regions of the core. Each level
+  cuts its box into quarters, so that a tap is four cells from the port.
+  Inverters pass the edge faster than buffers over these wires of up to
+  1.1 mm, and the even number of levels keeps each tap in phase.
+* A clock gate whose registers lie in several regions is copied into each
+  of them, with the same enable and test enable, and every gate hangs on
+  its region's tap. The registers and SRAM clock pins of a region hang on
+  a ``clkbuf_16`` of their own on the tap.
+* The tree builder builds only the trees below the taps, the register
+  buffers and the gates.
+* ``axil_clk`` feeds one tap at the middle of its registers. Both clocks
+  are padded, in rounds with fresh timing, to the later of their latest
+  arrivals.
+
+In run 17 the registers see ``core_clk`` 2.71 to 3.44 ns after the port
+at ss on the flow's extraction, with the 5% derates.
+
 Power grid
 ~~~~~~~~~~
 
