@@ -185,6 +185,10 @@ def check_chains(block, chain_report):
             if step is None:
                 gate = next((it for it in loads if it.getInst().getName() == f"scan_out_gate_{k}"), None)
                 out = gate.getInst().findITerm("X").getNet() if gate else None
+                # Step through the port buffer that placement puts behind the gate
+                while out is not None and not out.getBTerms():
+                    buffers = [it for it in out.getITerms() if it.isInputSignal() and "__buf_" in it.getInst().getMaster().getName()]
+                    out = buffers[0].getInst().findITerm("X").getNet() if len(buffers) == 1 else None
                 if out is None or not any(b.getName() == f"scan_out[{k}]" for b in out.getBTerms()):
                     fault(f"chain {k} does not reach scan_out[{k}] through its gate")
                 break
