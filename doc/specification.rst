@@ -321,8 +321,12 @@ sums east, and queues up to three estimates ``S[n]``. For composite sample
 
 where ``sat12`` limits to -2048 to 2047. Because ``d[n] * 2^14`` has no
 bits below bit 14, a stage after the tree negates and rounds the sum and
-queues ``(2^13 - S[n]) >>> 14`` as a 26-bit value. The output stage then only
-adds the composite sample and saturates. A saturated component sets the
+queues ``(2^13 - S[n]) >>> 14`` as a 26-bit value. The head of the queue
+is copied into a register every cycle, and the output stage then only adds
+the composite sample to that register and saturates. The copy is current
+whenever a composite is in the output stage, because ``s_axis_comp_tready``
+comes from a register and accepts are 32 cycles apart, and an assertion
+checks that in every run. A saturated component sets the
 ``sat`` bit of ``IRQ_STATUS`` and counts once per sample in
 ``SAT_COUNT``.
 
