@@ -235,7 +235,7 @@ def main():
 
         # Check the chain ends named by the description
         with open(netlist) as handle:
-            names = set(re.findall(r"^\s*sky130_fd_sc_hd__sdf\w+\s+\\?(\S+)", handle.read(), re.M))
+            names = set(re.findall(r"^\s*sky130_fd_sc_hd__s(?:e)?df\w+\s+\\?(\S+)", handle.read(), re.M))
         for k in range(CHAIN_COUNT):
             for end in ("first", "last"):
                 if chains[k][end] not in names:

@@ -30,7 +30,11 @@ def make_case(netlist_path, chains_path, skip_chain=None):
                 previous = f"lockup_{k}"
                 clock = "axil_clk"
             data = f"chain{k}_q0" if position else "1'b0"
-            lines.append(f" {CELLS}sdfxtp_1 {name} (.CLK({clock}), .D({data}), .SCD({previous}), .SCE(scan_en), .Q(chain{k}_q{position}));")
+            if k == 2 and position == LENGTH - 1:
+                # End one chain on a scan flop with an enable, as synthesis maps enabled registers
+                lines.append(f" {CELLS}sedfxtp_1 {name} (.CLK({clock}), .D({data}), .DE(1'b1), .SCD({previous}), .SCE(scan_en), .Q(chain{k}_q{position}));")
+            else:
+                lines.append(f" {CELLS}sdfxtp_1 {name} (.CLK({clock}), .D({data}), .SCD({previous}), .SCE(scan_en), .Q(chain{k}_q{position}));")
             names.append(name)
             if not (k == skip_chain and position == 0):
                 previous = f"chain{k}_q{position}"
