@@ -288,20 +288,22 @@ Flow checks
 What is not covered
 -------------------
 
-The following is not yet checked by any run or script of the repository,
-or was checked only on an earlier layout:
+The following is not yet checked by any run or script of the repository:
 
-* the rule report and the clock report on a layout that passes them: on
-  run 11 both fail (``signoff/pending``), and the layout of run 13 has not
-  been through them all;
-* coverage in continuous integration, which joins it at RTL freeze (the
-  sign-off run of run 11 measured 99.8% of lines and 99.3% of branches);
 * a reset shorter than its minimum length in the top-level bench (the AXI
-  unit bench alone tries resets of 1 to 3 ``axil_clk`` cycles);
+  unit bench alone tries resets of 1 to 3 ``axil_clk`` cycles), and a
+  reset with a stopped clock, under which mutant 13 (lane 5's reset copy
+  without its clear) would show;
 * ``NUM_LANES`` other than 8;
-* late samples other than the single one of the ``axi`` run.
+* late samples other than the single one of the ``axi`` run;
+* the engine, updater, fine delay and AXI unit benches in continuous
+  integration, which runs only the lane and canceller benches.
 
-The bench passed on the synthesized and the routed netlists of run 11
+Coverage runs in continuous integration since the RTL freeze. The
+sign-off run of run 17 measured it on the frozen RTL, with the figures
+in the README.
+
+The bench passed on the synthesized and the routed netlists of run 17
 from three random starts and from all ones (the sign-off command's
 gate-level check), and the scan shift passed on the routed netlist. The
 four-state reset check (``checks/reset_xcheck.py``) has run on the RTL

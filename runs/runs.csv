@@ -16,3 +16,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 14_fixed_outline,2026-12-24,9a6cfdb,final (extracted),-0.94,,0.09,6587,3,3682394,56
 15_signed_layout_first,2026-12-24,9c84c93,final GDS (sign-off run),0.21,0.00,0.10,4201,0,3680080,56
 16_clock_trunk,2026-12-24,f403ff6,final (extracted),0.22,0.00,0.10,4615,0,3692159,56
+17_npc_padding,2026-12-24,db4ad86,final GDS (sign-off run),0.21,0.00,0.10,3351,0,3692146,55
