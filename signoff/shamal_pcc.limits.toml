@@ -98,3 +98,9 @@ max = 32
 [[goal]]
 figure = "bench_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: die 3,073.26 by 2,195.04 um, 1.4:1, 55% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6745000
+max = 6746000
