@@ -5,10 +5,37 @@ Shamal-PCC integration notes
 on sky130hd with eleven SRAM macros of the kit. It takes the reference on
 its west edge, the composite and the cleaned output on its east edge, and
 its AXI4-Lite slave, interrupt, scan, clock and reset pins on its south
-edge. These notes give what you need to place it on the chip and to close
-timing around it. The ports and registers are described in *Shamal-PCC
-interface*, and the floorplan and power grid in *Shamal-PCC
+edge. These notes give what you need to place the block on the chip, to
+clock, reset and test it, to connect its supplies and to route chip nets
+over it. The ports and registers are described in *Shamal-PCC interface*,
+and the floorplan, clock trunk and power grid in *Shamal-PCC
 specification*, section Floorplan.
+
+Every measured figure stands in one table, whose caption names the layout
+run that gave it. The run records and the run table are in ``runs/``. The
+figures of run 17 come from a layout that is not signed off yet, and the
+README gives its status.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze and is derived in the specification's
+section Outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Die
+     - 3,073.26 by 2,195.04 um (6.746 mm2), 1.40:1
+   * - Core
+     - 3,048.42 by 2,167.84 um, 12.42 um inside the die at the west and
+       east and 13.6 um at the north and south
+
+The block's origin is the die's lower left corner. You may place it
+unturned or flipped about the x axis, which keeps its reserved met4
+tracks on their x positions (see `Chip wiring over the block`_).
 
 Clocks
 ------
@@ -18,96 +45,239 @@ Clocks
 
    * - Clock
      - Port
-     - Functional mode
-     - Scan shift
+     - Functional mode (``func``)
+     - Scan shift (``shift``)
    * - ``core_clk``
      - ``core_clk``
      - 106 MHz (9.433 ns)
-     - 25 MHz
+     - 25 MHz (40 ns)
    * - ``axil_clk``
      - ``axil_clk``
-     - 53 MHz (18.866 ns)
-     - 25 MHz, in phase with ``core_clk``
+     - 53 MHz (18.866 ns), ``core_clk`` divided by 2
+     - 25 MHz (40 ns), in phase with ``core_clk``
 
-The chip's clock generator must derive ``axil_clk`` from ``core_clk`` by
-dividing it by two, with the rising edges aligned at the block's pins. The
-two clocks are synchronous, every path between them is timed, and the
-block has no synchroniser on data. Route both clocks to the block with
-balanced latency, because the block balances its own two trees against
-each other from the pins. The block's targets are an insertion delay of at
-most 4.0 ns and a skew of at most 0.6 ns, and the figures of its clock
-trees are recorded in ``runs/``. The timing targets use a setup
-uncertainty of 0.28 ns and a hold uncertainty of 0.05 ns, with 5% on-chip
-variation.
+In the functional mode the chip's clock generator must derive
+``axil_clk`` from ``core_clk`` by dividing it by two, so that every rising
+edge of ``axil_clk`` coincides with a rising edge of ``core_clk`` at the
+block's two clock pins. The constraints declare ``axil_clk`` as a clock
+generated from the ``core_clk`` port with a division of two, and the
+AXI4-Lite ports and ``irq`` are timed against ``axil_clk`` as it arrives
+at its pin. Time them in the chip against that clock, or against the
+rising edges of ``core_clk`` that it keeps. Which of the two ``core_clk``
+edges the divider keeps does not matter to the function, because the
+hand-off between the AXI4-Lite slave and the register file works at
+either phase.
 
-Both clock pins stand at the middle of the south edge, 9.2 um apart.
+The two clocks are synchronous and every path between them is timed. The
+block has no synchroniser on data, so deliver both clocks to its pins with
+the same latency. Any skew between them at the pins adds to the block's
+own skew on every path between the domains, because the block balances
+its two trees to each other from the pins. In scan shift the two clocks
+are separate clocks of the same period and must also rise together at the
+pins.
+
+Both clock pins stand at the middle of the south edge, 9.2 um apart, so
+that each tree starts near the centre of the core. The timing targets use
+a setup uncertainty of 0.28 ns and a hold uncertainty of 0.05 ns, with 5%
+on-chip variation.
+
+The specification's limits are an insertion delay of at most 4.0 ns and a
+skew of at most 0.6 ns. The table gives the measured trees. The earliest
+and latest arrival are counted from the clock pin over every sink of the
+group, and the skew is the spread of the arrivals over those sinks. They
+were measured by the project's clock report on the sign-off extraction at
+each corner, and are the same in both modes. The mean arrival is the
+sign-off run's figure, from which every port budget counts, and the last
+column gives how far the clock arrival at any register on a port path lies
+from that mean in the functional mode.
+
+.. list-table:: Clock trees of run 17
+   :header-rows: 1
+
+   * - Corner
+     - Clock and sinks
+     - Sinks
+     - Earliest (ns)
+     - Latest, insertion delay (ns)
+     - Skew (ns)
+     - Mean arrival (ns)
+     - Port registers from the mean (ns)
+   * - ss_100C_1v60
+     - ``core_clk``, all
+     - 25,144
+     - 2.909
+     - 3.741
+     - 0.526
+     - 3.310
+     - 0.146
+   * - ss_100C_1v60
+     - ``core_clk``, SRAM clock pins
+     - 22
+     - 2.969
+     - 3.694
+     - 0.412
+     -
+     -
+   * - ss_100C_1v60
+     - ``axil_clk``, all
+     - 101
+     - 3.005
+     - 3.690
+     - 0.369
+     - 3.279
+     - 0.230
+   * - tt_025C_1v80
+     - ``core_clk``, all
+     - 25,144
+     - 1.634
+     - 2.092
+     - 0.286
+     - 1.872
+     - 0.097
+   * - tt_025C_1v80
+     - ``core_clk``, SRAM clock pins
+     - 22
+     - 1.695
+     - 2.065
+     - 0.192
+     -
+     -
+   * - tt_025C_1v80
+     - ``axil_clk``, all
+     - 101
+     - 1.633
+     - 2.067
+     - 0.262
+     - 1.793
+     - 0.160
+   * - ff_n40C_1v95
+     - ``core_clk``, all
+     - 25,144
+     - 1.088
+     - 1.389
+     - 0.186
+     - 1.256
+     - 0.074
+   * - ff_n40C_1v95
+     - ``core_clk``, SRAM clock pins
+     - 22
+     - 1.136
+     - 1.365
+     - 0.109
+     -
+     -
+   * - ff_n40C_1v95
+     - ``axil_clk``, all
+     - 101
+     - 1.057
+     - 1.333
+     - 0.164
+     - 1.162
+     - 0.095
 
 Resets
 ------
 
 ``core_rst_n`` and ``axil_rst_n`` are active low and may be asserted
 asynchronously. The block releases each of them through its own two-stage
-synchronisers, so you need not synchronise the release. Hold each reset
-low for at least 4 cycles of ``axil_clk`` (8 of ``core_clk``, 75.5 ns),
-with both clocks running, because some of the block's reset copies assert
-on a clock edge. You can reset either domain alone or both together, in
-either order. The outcome of each case is given in *Shamal-PCC
+synchronisers on each clock that uses them, so you need not synchronise
+the release. You can reset either domain alone or both together, and
+release them in either order. No port accepts a transfer while the logic
+behind it is in reset. The outcome of each case is given in *Shamal-PCC
 interface*, section Resets.
 
-After a core reset the block clears its coefficient banks for 256
-``core_clk`` cycles and holds both input streams off meanwhile.
+.. list-table::
+   :header-rows: 1
 
-Port timing
------------
+   * - Reset port
+     - Domain
+     - Minimum low time
+     - After the release
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 4 cycles of ``axil_clk`` (8 of ``core_clk``, 75.5 ns)
+     - the datapath leaves reset at the third ``core_clk`` edge, then
+       clears the coefficient banks, and the streams start 258
+       ``core_clk`` cycles after the release
+   * - ``axil_rst_n``
+     - ``axil_clk``
+     - 4 cycles of ``axil_clk`` (8 of ``core_clk``, 75.5 ns)
+     - the slave raises its ready at the third rising edge of
+       ``axil_clk``
+
+Both clocks must run while a reset is low, because some of the block's
+reset copies assert on a clock edge. The minimum length covers the
+two-stage synchronisers on the slower clock and the hand-off registers
+behind them.
+
+Each reset port is held to one ``core_clk`` period from the pin to its
+first flops, with the clock latency left out, and it has no hold check,
+because its assertion is asynchronous to both clocks.
+In test mode ``scan_mode`` bypasses the synchronisers, so the reset pins
+reach the flops' clears directly. Both reset pins stand within 60 um of
+the middle of the south edge, beside the clock pins.
+
+Ports and timing budgets
+------------------------
 
 Each budget is the delay outside the block, counted from the mean clock
-arrival at the block's port registers. The rest of the period belongs to
-the block. Every input is driven by ``sky130_fd_sc_hd__buf_4``, and every
+arrival at the block's registers (given in the clock table). The rest of
+the period belongs to the block, before the clock uncertainty. Every input
+is driven by ``sky130_fd_sc_hd__buf_4`` in the block's timing, and every
 output loads 20 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Edge
+     - Edge and layer
      - Clock
      - Input and output delay
      - Left inside the block
    * - ``s_axis_comp_*``, ``m_axis_clean_*``
-     - east
+     - east, met3
      - ``core_clk``
      - 6.1 ns
      - 3.33 ns
    * - ``s_axis_ref_*``
-     - west
+     - west, met3
      - ``core_clk``
      - 4.2 ns
      - 5.23 ns
    * - ``s_axil_*``, ``irq``
-     - south
+     - south, met2
      - ``axil_clk``
      - 7.5 ns
      - 11.37 ns
-   * - ``scan_in``, ``scan_out``
-     - south
-     - ``core_clk`` in scan shift
+   * - ``scan_in``, ``scan_out`` in scan shift
+     - south, met2
+     - ``core_clk`` at 25 MHz
      - 10 ns
      - 30 ns
+   * - ``scan_in``, ``scan_out`` in the functional mode
+     - south, met2
+     - ``core_clk``
+     - 3.7 ns
+     - 5.73 ns
+   * - ``core_rst_n``, ``axil_rst_n``
+     - south, met2
+     - none
+     - one ``core_clk`` period to the first flops
+     -
+
+``scan_mode`` and ``scan_en`` are held constant in each mode and carry no
+port delay. In scan shift the functional ports keep their functional
+budgets against the 40 ns period.
 
 The east budget is tight because the demodulator launches and captures
 deep in its own logic. The block registers the composite at its east edge
 and drives the cleaned output and ``s_axis_comp_tready`` from registers
-there.
-The reset ports are held to one ``core_clk`` period from the pin to their
-first flops, and they have no hold check, because they assert
-asynchronously.
-
-Every timing figure through an SRAM is an estimate, because the kit gives
-the SRAMs a typical view only. The block derates those views by a further
-10%.
+there. Every timing figure through an SRAM is an estimate, because the kit
+gives the SRAMs a typical view only. The block derates those views by a
+further 10%.
 
 Reference lead
---------------
+~~~~~~~~~~~~~~
 
 Your delay-buffer block must deliver reference sample ``m`` at least four
 samples (128 ``core_clk`` cycles) before it offers composite sample ``m``,
@@ -127,60 +297,229 @@ Scan
 ----
 
 The block has eight scan chains of near-equal length, from ``scan_in[k]``
-to ``scan_out[k]``. In test mode you hold ``scan_mode`` at 1, which
-bypasses every reset synchroniser so that the reset pins reach the flops
-directly. During shift you hold ``scan_en`` at 1, which also opens every
-clock gate, and run both clocks at 25 MHz in phase. The chains are
-stitched by location after global placement. Only the last chain passes
-from the ``core_clk`` flops to the ``axil_clk`` flops, once, through a
-lockup latch. In functional mode you hold ``scan_mode`` and ``scan_en`` at
-0. Each ``scan_out`` is gated by ``scan_mode``, so it is 0 whenever
-``scan_mode`` is 0.
+to ``scan_out[k]``. They are stitched by location after global placement,
+and their lengths change with each layout. Every register group with an
+enable is clock gated through a gate whose test enable is ``scan_en``.
+Only the last chain changes clock domain, once, from the ``core_clk``
+flops to the ``axil_clk`` flops through a lockup latch.
+
+To shift the chains:
+
+#. Hold ``scan_mode`` at 1 for the whole test. This bypasses every reset
+   synchroniser, so hold ``core_rst_n`` and ``axil_rst_n`` high unless you
+   mean to clear the flops.
+#. Set ``scan_en`` to 1. This selects every flop's scan input and opens
+   every clock gate.
+#. Run ``core_clk`` and ``axil_clk`` at 25 MHz, in phase.
+#. Change ``scan_in`` after each falling edge of the clocks, and sample
+   ``scan_out`` while the clocks are high. A bit applied to ``scan_in[k]``
+   before a rising edge appears at ``scan_out[k]`` after as many rising
+   edges as chain ``k`` has cells.
+
+In the functional mode you hold ``scan_mode`` and ``scan_en`` at 0. Each
+``scan_out`` is gated by ``scan_mode``, so it is 0 whenever ``scan_mode``
+is 0.
+
+.. list-table:: Scan chains of run 17
+   :header-rows: 1
+
+   * - Chains
+     - Length each
+     - Clock domain changes
+   * - 0 to 6
+     - 3,153
+     - none
+   * - 7
+     - 3,151
+     - one, through the lockup latch
+
+The project's scan shift check ran the routed netlist of run 17 in this
+way and compared every chain's output with its input, delayed by the
+chain's length, with no bit wrong or unknown. A capture cycle was not
+simulated, no capture mode is constrained, and no test patterns have been
+generated for the block. The hand-off views contain no scan chain
+description. The flow's chain file, ``scan_chains.txt`` beside the final
+database, gives each chain's length and its first and last flop.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal. Its
+supply pins are its met5 straps, and the kit's SRAMs are joined to the
+same nets. The grid is the specification's, section Power grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - met1
+     - rails along every row
+     - 0.48 um
+     - 2.72 um
+   * - met4
+     - vertical straps, a VDD and a VSS strap in each pitch, each midway
+       between two reserved tracks
+     - 1.6 um
+     - 29.44 um
+   * - met5
+     - horizontal straps across the block, which are the supply pins
+     - 1.6 um
+     - 27.2 um for each net
+   * - met5 over the SRAMs
+     - the core straps are cut back over each macro, and straps along the
+       sides of its supply ring join it to the nearest core met4 straps
+     -
+     -
+
+The static IR figure assumes that the chip holds every met5 supply pin of
+the block at the supply over its whole length. Connect your grid to every
+one of them. The specification's limit is a drop of 2% of the supply on
+each rail, with 4 mA for each 256x32 macro and 5 mA for each 512x32 macro
+and the cells' current from the workload's activity. That limit is shared
+between the levels. Your grid's drop from the chip's supply to the block's
+straps adds to the block's own, so keep the sum within the chip's share.
+
+.. list-table:: Supply pins, power and static IR drop of run 17
+   :header-rows: 1
+
+   * - Rail
+     - met5 supply pins
+     - Worst static drop
+     - Share of the supply
+   * - ``VDD``
+     - 221
+     - 0.567 mV
+     - 0.03%
+   * - ``VSS``
+     - 226
+     - 0.767 mV
+     - 0.04%
+
+The drop was computed by the sign-off run at the typical corner
+(tt_025C_1v80), with the kit's layer resistances and a total power of
+361 mW from the workload run on the routed netlist, the macros' currents
+included.
 
 Chip wiring over the block
 --------------------------
 
 The chip's yield rules reserve every fourth met4 track over the whole
-block for chip nets that cross it. These tracks stand at
-``x = 0.46 + 3.68 k`` um from the block's origin and are 0.3 um wide. The
-block keeps its own wires and vias off them, and its met4 power straps
-stand midway between them. You may route chip nets across the block on these tracks
-only. Note that the kit's SRAM macros draw met4 inside their own
-outlines, so a reserved track is blocked wherever it crosses an SRAM. In
-run 15, 255 of the 835 reserved tracks are free over the block's whole
-height, and the abstract obstructs the others over each SRAM that they
-cross. The block uses met1 to met4 for its signals and met4 and met5 for
-its power. Its supply pins are its met5 straps, 1.6 um wide at a pitch of
-27.2 um, running east to west over the whole block.
+block for chip nets that cross it. The technology LEF gives met4 a pitch
+of 0.92 um at an offset of 0.46 um, so the reserved tracks stand at
+``x = 0.46 + 3.68 k`` um from the block's origin. Each is 0.3 um wide and
+keeps 0.3 um of spacing, a band 0.45 um either side of its centre. Place
+the block with its origin at a multiple of the met4 pitch, so that these
+tracks fall on the chip's own met4 tracks. Where the chip reserves every
+fourth track in one phase over the whole die, the origin must stand at a
+multiple of 3.68 um.
 
-The other two rules act inside the block. Clock nets above the leaf level
-are routed on met3 and met4 only, and every cell with five or more signal
-pins has one placement site of padding on each side, filled with fill
-cells.
+The block keeps its own wires and vias off the reserved tracks, and its
+met4 power straps stand midway between them. You may route chip nets over
+the block on met4 on these tracks only. The block uses met1 to met4 for
+its signals and met4 and met5 for its power. The abstract leaves met5 open
+between the supply straps.
 
-Power
+The reserved-track rule holds for the block's own wiring, and it does not
+hold over the SRAM outlines (design review finding DR-18). The kit's SRAM
+layouts draw met4 of their own inside their outlines, across the reserved
+tracks that cross them, and the block cannot move that metal. A reserved
+track is therefore blocked wherever it crosses an SRAM, and the abstract
+obstructs it there. A track that crosses no SRAM is free over the
+block's whole height. To cross the block where the SRAM columns stand, go
+round them or cross on met5 between the straps, as the chip's rules allow.
+The chip's yield rule needs a decision for blocks that contain kit SRAMs.
+
+.. list-table:: Reserved tracks of run 17
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Source
+   * - Reserved tracks over the block
+     - 835
+     - abstract script on the routed DEF and GDS
+   * - The block's own met4 wires and vias within 0.45 um of a reserved
+       track's centre
+     - 0 of 151,306
+     - rule report
+   * - Tracks blocked by SRAM met4, as placed (R90 and R270)
+     - 580
+     - abstract script on the routed DEF and GDS
+   * - Tracks free over the block's whole height
+     - 255
+     - abstract script on the routed DEF and GDS
+
+The free tracks lie in five bands, which were found from the macro
+positions in run 17's routed DEF with the band of 0.45 um. Their count
+equals the abstract script's.
+
+.. list-table:: Bands of free reserved tracks, run 17
+   :header-rows: 1
+
+   * - Band
+     - Track centres (x, um)
+     - Tracks
+   * - die margin west of the reference window
+     - 0.46 to 11.50
+     - 4
+   * - write channel between banks 0 and 1 (7 and 6)
+     - 810.06 to 857.90
+     - 14
+   * - between the two gradient histories, over the updater
+     - 1,343.66 to 1,730.06
+     - 106
+   * - write channel between banks 2 and 3 (5 and 4)
+     - 2,193.74 to 2,241.58
+     - 14
+   * - east of banks 3 and 4, over lanes 3 and 4 and the canceller
+     - 2,642.70 to 3,069.58
+     - 117
+
+The macros stand in R90 and R270 because in R0 or MX their met4 pins
+would cover reserved tracks (design review finding DR-8). Whether another
+orientation of the kit's SRAMs would also free the tracks over their
+outlines has not been counted yet.
+
+The other two yield rules act inside the block. Clock nets above the leaf
+level are routed on met3 and met4 only, and every cell with five or more
+signal pins has one placement site of padding on each side, filled with
+fill cells.
+
+Views
 -----
-
-The block's static IR drop must stay under 2% of the supply on each rail,
-with 4 mA for each 256x32 macro and 5 mA for each 512x32 macro. That
-budget belongs to the block alone. The chip's own grid adds its drop on
-top, so the chip must share its limit between the levels. The block's
-power figures are recorded in ``runs/``.
-
-Outline and views
------------------
-
-The outline is fixed: a die of 3,073.26 by 2,195.04 um (6.746 mm2)
-around a core of 3,048.42 by 2,167.84 um. The specification derives it
-from the measured cell area.
 
 Run ``make views`` to build the hand-off views from the routed and filled
 layout. The target reads the flow's final DEF, netlist, SPEF and GDS and
 writes the views to ``build/shamal_pcc/views/``. Each timing view and each
 mode is written in an OpenROAD session of its own, because a session with
 several corners loaded gives the fast view the slow delays. The folder is
-moved into place only when every step has passed, and
-``views/work/`` keeps the log of each step.
+moved into place only when every step has passed, and ``views/work/``
+keeps the log of each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - To do this
+     - Read
+   * - Place the block, route chip nets over and around it, and connect
+       its supplies
+     - the abstract (LEF)
+   * - Time the chip with the block as one cell
+     - the timing models, slow for setup and fast for hold, with the
+       functional constraints
+   * - Time the block flat inside the chip, or check the models
+     - the netlist without supplies, the SPEF and the constraints of the
+       mode
+   * - Time the scan shift mode
+     - the shift constraints with the netlist and SPEF, since the models
+       describe the functional mode only
+   * - Run the chip's LVS
+     - the netlist with supplies and the GDS
+   * - Run the chip's DRC and stream out
+     - the GDS
 
 .. list-table::
    :header-rows: 1
@@ -238,24 +577,23 @@ follows:
      - the whole block, except each pin and the layer's minimum spacing
        around it
    * - met4
-     - the whole block, except a band 0.45 um either side of each reserved
-       track's centre (half the 0.3 um track plus its 0.3 um spacing)
+     - the whole block, except the band 0.45 um either side of each
+       reserved track's centre
    * - met5
      - none, so you can route between the straps
+
+A reserved band stays obstructed wherever the layout's own met4 lies
+inside it. The script finds that met4 in the final GDS, so the abstract
+matches the layout that you stream in and obstructs each reserved track
+over every SRAM that it crosses. The log ``views/work/abstract.log`` gives
+the number of tracks that are open over the block's whole height. The
+abstract allows only a flip about the x axis, because any other turn or
+flip moves the reserved tracks off their x positions.
 
 Each signal pin carries the antenna areas of the cells on its net inside
 the block. An input gives the gate area of the cells that it drives, and
 an output the diffusion area of its driver. The areas come from the cell
 and SRAM LEFs, and the block's own wires add no partial metal area.
-
-A reserved band stays obstructed wherever the layout's own met4 lies
-inside it. The script finds that met4 in the final GDS, so the abstract
-matches the layout that you stream in. Every SRAM macro of the kit has met4
-inside its outline, and the reserved tracks that cross an SRAM are
-therefore obstructed over it. The log ``views/work/abstract.log`` gives the
-number of tracks that are open over the block's whole height. The abstract
-allows only a flip about the x axis, because any other turn or flip moves
-the reserved tracks off their x positions.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,12 +601,13 @@ Timing models and constraints
 The timing models are made from the routed netlist and the flow's SPEF,
 with the functional constraints and propagated clocks. The slow model uses
 ``sky130_fd_sc_hd__ss_100C_1v60`` and the fast model
-``sky130_fd_sc_hd__ff_n40C_1v95``. Both use the SRAMs' typical view and the
-same SPEF, which is the flow's nominal extraction. The script reads a
-run-time copy of the constraints without the ``set_driving_cell`` lines,
-because a driving cell would add its own delay to every arc of the model.
-The inputs therefore switch ideally, and your own driver adds its delay in
-the chip's timing.
+``sky130_fd_sc_hd__ff_n40C_1v95``. Both use the SRAMs' typical view, so
+every arc through an SRAM is an estimate, and both use the same SPEF,
+which is the flow's nominal extraction. The script reads a run-time copy
+of the constraints without the ``set_driving_cell`` lines, because a
+driving cell would add its own delay to every arc of the model. The inputs
+therefore switch ideally, and your own driver adds its delay in the chip's
+timing.
 
 Each model holds the clock's insertion delay at both clock ports (as
 minimum and maximum clock tree paths), the setup and hold time of each
@@ -286,8 +625,8 @@ Each port delay names the register whose clock arrival is nearest the mean
 at that corner as its reference pin, so the files need no other script.
 They keep the driving cell and load of every port.
 
-Checks
-~~~~~~
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
 
 ``make views`` fails if an input is missing or any step fails. It checks
 the views as follows:
@@ -300,12 +639,11 @@ the views as follows:
    * - LEF
      - OpenROAD's LEF reader reads the abstract back. Its size and every
        pin's name, direction, use, shapes and antenna areas must equal the
-       layout's. li1
-       and met1 must be covered whole, and met2 and met3 may be open only
-       near the pins. Every met4 obstruction on a reserved track must lie
-       over met4 of the GDS within the band. The check fails on the
-       abstract of ``write_abstract_lef -bloat_occupied_layers``, which
-       covers met4 whole.
+       layout's. li1 and met1 must be covered whole, and met2 and met3 may
+       be open only near the pins. Every met4 obstruction on a reserved
+       track must lie over met4 of the GDS within the band. The check fails
+       on the abstract of ``write_abstract_lef -bloat_occupied_layers``,
+       which covers met4 whole.
    * - Liberty
      - Each model's pins and their directions must equal the abstract's
        signal pins.
@@ -316,7 +654,23 @@ the views as follows:
      - Each file must create both clocks and set port delays, and every
        port, pin and library cell that it names must exist in the design.
 
-The target does not check the models' arcs against a flat timing of the
-block inside a chip, and no chip has been routed against the abstract. The
-netlist with supplies is not compared with the layout by LVS. The GDS and the SPEF are copies, and sign-off
-checks the layout and extracts its own parasitics at each corner.
+.. list-table:: Views compared with the layout of run 17
+   :header-rows: 1
+
+   * - View
+     - Compared with
+     - Result
+   * - LEF
+     - run 17's routed DEF and GDS, by the abstract script's read-back
+     - passes, 241 of 241 pins and the antenna areas of 219 pins equal to
+       the layout's
+   * - Liberty, SDC, netlists, SPEF, GDS
+     - not yet written from run 17's layout
+     -
+
+The views in the build folder were last written from run 15's layout. The
+target does not check the models' arcs against a flat timing of the block
+inside a chip, and no chip has been routed against the abstract. The
+netlist with supplies is not compared with the layout by LVS. The GDS and
+the SPEF are copies, and sign-off checks the layout and extracts its own
+parasitics at each corner.
