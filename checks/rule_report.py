@@ -115,6 +115,32 @@ def inside_reach(box, pins, reach):
     return False
 
 
+def track_range(x_low, x_high, offset, pitch, keep, count):
+    """Return the indices of the reserved tracks whose keep-out overlaps an x span."""
+    first = max(0, (x_low - keep - offset) // pitch + 1)
+    last = min(count - 1, -((offset - x_high - keep) // pitch) - 1)
+    return range(first, last + 1)
+
+
+def macro_shapes(inst, layer):
+    """Return the x spans of a placed macro's shapes on one layer, obstructions and pins alike."""
+    import odb
+    transform = inst.getTransform()
+    boxes = [box for box in inst.getMaster().getObstructions()]
+    boxes += [box for mterm in inst.getMaster().getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+    spans = []
+    for box in boxes:
+        if box.getTechLayer() is None or box.getTechLayer().getName() != layer:
+            continue
+        xs = []
+        for x, y in ((box.xMin(), box.yMin()), (box.xMax(), box.yMax())):
+            point = odb.Point(x, y)
+            transform.apply(point)
+            xs.append(point.x())
+        spans.append((min(xs), max(xs)))
+    return spans
+
+
 def where(box, dbu):
     return f"({box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f}) ({box.xMax() / dbu:.3f} {box.yMax() / dbu:.3f})"
 
@@ -205,6 +231,9 @@ def main():
         keep = round((track["width"] / 2 + track["spacing"]) * dbu)
         track_faults = []
         shapes = 0
+        die = block.getDieArea()
+        track_count = len(range(offset, die.xMax(), pitch))
+        wired = set()
         for net in nets:
             for layer, box in list(wire_shapes(net)) + list(special_shapes(net)):
                 if layer != track["layer"]:
@@ -215,9 +244,43 @@ def main():
                 centre = offset + index * pitch
                 if centre - keep < box.xMax() and centre + keep > box.xMin():
                     track_faults.append(f"{net.getName()}: {layer} shape {where(box, dbu)} on the reserved track at x {centre / dbu:.3f}")
+                    wired.update(track_range(box.xMin(), box.xMax(), offset, pitch, keep, track_count))
         check.log(f"rule 3: {shapes} {track['layer']} shapes against tracks at {track['offset']} + k * {track['pitch']} um, keep-out {keep / dbu:.3f} um")
-        report.append(f"rule 3, {track['layer']} wires and vias within {keep / dbu:.3f} um of a reserved track's centre: {len(track_faults)} of {shapes}")
+        report.append(f"rule 3, the block's {track['layer']} wires and vias within {keep / dbu:.3f} um of a reserved track's centre: "
+                      f"{len(track_faults)} of {shapes}, so the block's wiring keeps {track_count - len(wired)} of the {track_count} reserved tracks free")
         report += [f"  {line}" for line in track_faults[:LISTED]]
+
+        # Rule 3 over the SRAM outlines, where the kit's layouts draw met4 of their own
+        # The verdict stays on the block's wiring, since the macro layouts are the kit's (design review
+        # finding DR-18). The line is always written, so that rule 3 never reads as clean without it.
+        crossing = set()
+        blocked = set()
+        for inst in macros:
+            master = inst.getMaster()
+            if master.getName() not in rules["sram_macros"]:
+                raise CheckError(f"macro {inst.getName()} ({master.getName()}) is not an SRAM of the platform rules")
+            if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
+                raise CheckError(f"SRAM {inst.getName()} is not placed")
+            outline = inst.getBBox()
+            crossing.update(track_range(outline.xMin(), outline.xMax(), offset, pitch, keep, track_count))
+            met4 = macro_shapes(inst, track["layer"])
+            if not met4:
+                raise CheckError(f"SRAM master {master.getName()} has no {track['layer']} shape in its abstract")
+            for x_low, x_high in met4:
+                blocked.update(track_range(x_low, x_high, offset, pitch, keep, track_count))
+        free = track_count - len(blocked | wired)
+        check.log(f"rule 3 over SRAM outlines: {len(macros)} SRAMs, {len(crossing)} reserved tracks cross them")
+        if not macros:
+            sram_line = "rule 3 over SRAM outlines: no SRAM in the layout"
+        elif blocked:
+            sram_line = (f"rule 3 over SRAM outlines: NOT MET, the macros' own {track['layer']} blocks {len(blocked)} of the "
+                         f"{len(crossing)} reserved tracks that cross an SRAM outline ({len(macros)} SRAMs, "
+                         f"the kit's SRAM layout, design review finding DR-18)")
+        else:
+            sram_line = (f"rule 3 over SRAM outlines: met, no macro {track['layer']} on the {len(crossing)} reserved tracks "
+                         f"that cross an SRAM outline ({len(macros)} SRAMs)")
+        report.append(sram_line)
+        report.append(f"rule 3 over the block's whole height: {free} of the {track_count} reserved tracks are free")
 
         # Write the report
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)

@@ -7,6 +7,8 @@ PLATFORM = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.
 CELLS = "sky130_fd_sc_hd__"
 ROW_HEIGHT = 2720
 SITE = 460
+SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+SRAM_ORIGIN = (60260, 40800)
 
 
 def pin_centre(master, pin):
@@ -31,8 +33,8 @@ def stack(layer_from, x, y):
     return text
 
 
-def make_case(path, trunk_layer="met3", padding_neighbour="fill_1", data_x=2300, data_tail=False):
-    """Write a small routed DEF: a two-level clock tree, a padded scan flop and a met4 data wire."""
+def make_case(path, trunk_layer="met3", padding_neighbour="fill_1", data_x=2300, data_tail=False, sram=None, sram_wire_x=None):
+    """Write a small routed DEF: a two-level clock tree, a padded scan flop, a met4 data wire and, if asked, an SRAM."""
     place = {
         "root": ("clkbuf_4", 4600, 2720),
         "branch": ("clkbuf_4", 27600, 2720),
@@ -50,15 +52,18 @@ def make_case(path, trunk_layer="met3", padding_neighbour="fill_1", data_x=2300,
 
     lines = [
         "VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN rules_case ;",
-        "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 46000 27200 ) ;",
+        "UNITS DISTANCE MICRONS 1000 ;",
+        "DIEAREA ( 0 0 ) ( 600000 560000 ) ;" if sram else "DIEAREA ( 0 0 ) ( 46000 27200 ) ;",
     ]
     for row in range(10):
         orient = "FS" if row % 2 else "N"
         lines.append(f"ROW row_{row} unithd 0 {row * ROW_HEIGHT} {orient} DO 100 BY 1 STEP {SITE} 0 ;")
-    lines.append(f"COMPONENTS {len(place)} ;")
+    lines.append(f"COMPONENTS {len(place) + (1 if sram else 0)} ;")
     for name, (master, x, y) in place.items():
         orient = "FS" if (y // ROW_HEIGHT) % 2 else "N"
         lines.append(f"- {name} {CELLS}{master} + PLACED ( {x} {y} ) {orient} ;")
+    if sram:
+        lines.append(f"- sram {SRAM} + FIXED ( {SRAM_ORIGIN[0]} {SRAM_ORIGIN[1]} ) {sram} ;")
     lines.append("END COMPONENTS")
     lines += ["PINS 1 ;", "- clk + NET clk + DIRECTION INPUT + USE CLOCK",
               "  + PORT + LAYER met3 ( -300 -150 ) ( 300 150 ) + PLACED ( 300 3760 ) N ;", "END PINS"]
@@ -92,6 +97,9 @@ def make_case(path, trunk_layer="met3", padding_neighbour="fill_1", data_x=2300,
     if data_tail:
         # Add a second met4 segment between reserved tracks, so that the net's last shape is clear
         lines.append(f"      NEW met4 ( {data_x + 1840} 16000 ) ( {data_x + 1840} 20000 )")
+    if sram_wire_x is not None:
+        # Add a met4 segment over the SRAM
+        lines.append(f"      NEW met4 ( {sram_wire_x} 100000 ) ( {sram_wire_x} 200000 )")
     lines[-1] += " ;"
     lines.append("END NETS")
 
@@ -101,3 +109,23 @@ def make_case(path, trunk_layer="met3", padding_neighbour="fill_1", data_x=2300,
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     return path
+
+
+def platform_without_met4(platform, out):
+    """Copy the platform with the SRAM abstract's met4 moved to met3, links for the rest."""
+    os.makedirs(os.path.join(out, "lef"))
+    for name in os.listdir(platform):
+        if name != "lef":
+            os.symlink(os.path.join(platform, name), os.path.join(out, name))
+    for name in os.listdir(os.path.join(platform, "lef")):
+        source = os.path.join(platform, "lef", name)
+        if name != f"{SRAM}.lef":
+            os.symlink(source, os.path.join(out, "lef", name))
+            continue
+        with open(source) as handle:
+            text = handle.read()
+        moved = re.sub(r"LAYER\s+met4\s*;", "LAYER met3 ;", text)
+        assert moved != text
+        with open(os.path.join(out, "lef", name), "w") as handle:
+            handle.write(moved)
+    return out

@@ -61,6 +61,40 @@ def test_rule_report_clean(platform, tmp_path):
     case = rule_cases.make_case(str(tmp_path / "clean.def"))
     expect_pass(openroad_python("rule_report.py", case, "--platform", platform, "--clock", "clk",
                                 "--report", str(tmp_path / "report.txt")), "rule_report")
+    report = (tmp_path / "report.txt").read_text()
+    assert "keeps 13 of the 13 reserved tracks free" in report, report
+    assert "rule 3 over SRAM outlines: no SRAM in the layout" in report, report
+
+
+# An SRAM at x 60.26 um spans 397.50 um turned (W) and 479.78 um unturned (N). The die is 600 um wide, so
+# 163 tracks stand at 0.46 + 3.68 k um, and tracks 17 to 124 (W) or 17 to 146 (N) reach the outline.
+@pytest.mark.parametrize("orient, crossing, free", [("W", 108, 55), ("N", 130, 33)])
+def test_rule_report_sram(platform, tmp_path, orient, crossing, free):
+    case = rule_cases.make_case(str(tmp_path / "sram.def"), sram=orient)
+    expect_pass(openroad_python("rule_report.py", case, "--platform", platform, "--clock", "clk",
+                                "--report", str(tmp_path / "report.txt")), "rule_report")
+    report = (tmp_path / "report.txt").read_text()
+    assert "keeps 163 of the 163 reserved tracks free" in report, report
+    assert (f"rule 3 over SRAM outlines: NOT MET, the macros' own met4 blocks {crossing} of the {crossing} reserved tracks "
+            "that cross an SRAM outline") in report, report
+    assert f"{free} of the 163 reserved tracks are free" in report, report
+
+
+def test_rule_report_sram_and_wire_on_track(platform, tmp_path):
+    # Put the data wire on track 1, outside the SRAM, so that one more track is taken
+    case = rule_cases.make_case(str(tmp_path / "sram.def"), sram="W", data_x=4140)
+    expect_fail(openroad_python("rule_report.py", case, "--platform", platform, "--clock", "clk",
+                                "--report", str(tmp_path / "report.txt")), "rule_report", ["1 shapes on reserved tracks"])
+    report = (tmp_path / "report.txt").read_text()
+    assert "keeps 162 of the 163 reserved tracks free" in report, report
+    assert "54 of the 163 reserved tracks are free" in report, report
+
+
+def test_rule_report_sram_without_met4(platform, tmp_path):
+    broken = rule_cases.platform_without_met4(platform, str(tmp_path / "platform"))
+    case = rule_cases.make_case(str(tmp_path / "sram.def"), sram="W")
+    expect_fail(openroad_python("rule_report.py", case, "--platform", broken, "--clock", "clk",
+                                "--report", str(tmp_path / "report.txt")), "rule_report", ["no met4 shape"])
 
 
 @pytest.mark.parametrize("change, words", [
@@ -68,6 +102,7 @@ def test_rule_report_clean(platform, tmp_path):
     ({"padding_neighbour": "buf_1"}, ["padding sites taken"]),
     ({"data_x": 4140}, ["on reserved tracks"]),
     ({"data_x": 4140, "data_tail": True}, ["on reserved tracks"]),
+    ({"sram": "W", "sram_wire_x": 184460}, ["on reserved tracks"]),
 ])
 def test_rule_report_broken(platform, tmp_path, change, words):
     case = rule_cases.make_case(str(tmp_path / "broken.def"), **change)
@@ -210,3 +245,47 @@ def test_reset_xcheck_lost_reset(tmp_path):
         handle.write(broken)
     expect_fail([sys.executable, os.path.join(ROOT, "checks", "reset_xcheck.py"), "--work", str(tmp_path / "work"),
                  "--sources", *sources], "reset_xcheck", ["irq"])
+
+
+# Reserved tracks over the SRAM abstracts
+
+def sram_rows(output):
+    """Return {(macro, orientation): fields} from the table that sram_tracks.py prints."""
+    rows = {}
+    for line in output.splitlines():
+        fields = line.split()
+        if fields and fields[0].startswith("sky130_sram_"):
+            rows[(fields[0], fields[1])] = fields[2:]
+    return rows
+
+
+def test_sram_tracks(platform):
+    command = ["openroad", "-python", "-exit", os.path.join(ROOT, "flow", "scripts", "sram_tracks.py"), platform]
+    print("running", " ".join(command), flush=True)
+    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+    print(result.stdout[-4000:])
+    assert result.returncode == 0 and "[sram_tracks] done" in result.stdout
+    rows = sram_rows(result.stdout)
+    assert len(rows) == 16, rows
+
+    # Turned, every track that reaches the outline is blocked at every phase, while some phases keep the pins clear
+    for macro, tracks in (("sky130_sram_1kbyte_1rw1r_32x256_8", "108-109"), ("sky130_sram_2kbyte_1rw1r_32x512_8", "113-114")):
+        for orient in ("W", "E", "FW", "FE"):
+            width, crossing, blocked, drawn, free, drawn_free, pins, *rest = rows[(macro, orient)]
+            assert (crossing, blocked, drawn, free, drawn_free) == (tracks, tracks, tracks, "0", "0"), rows[(macro, orient)]
+            assert pins.startswith("0-") and "0 free in the GDS there)" in " ".join(rest), rows[(macro, orient)]
+
+        # Unturned, the GDS leaves tracks free, but no phase keeps every signal pin off the tracks
+        for orient in ("N", "S", "FN", "FS"):
+            fields = rows[(macro, orient)]
+            assert int(fields[5]) > 0 and int(fields[6].split("-")[0]) >= 26, fields
+            assert "(none at 0 of 736 phases)" in " ".join(fields), fields
+
+
+def test_sram_tracks_without_met4(platform, tmp_path):
+    broken = rule_cases.platform_without_met4(platform, str(tmp_path / "platform"))
+    command = ["openroad", "-python", "-exit", os.path.join(ROOT, "flow", "scripts", "sram_tracks.py"), broken]
+    print("running", " ".join(command), flush=True)
+    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+    print(result.stdout[-3000:])
+    assert result.returncode != 0 and "[sram_tracks] FAIL" in result.stdout and "no met4 signal pin" in result.stdout
