@@ -140,13 +140,23 @@ Bench runs are named by their ``+test=`` argument (see
      - ``workload`` and ``lead_phases`` with no late sample
    * - DR-18
      - The kit's SRAM macros draw met4 inside their outlines, over the
-       reserved tracks that cross them. In the layout of run 15, 580 of the
-       835 reserved tracks have met4 within the keep-out inside an SRAM,
-       and only 255 are free over the block's whole height.
+       reserved tracks that cross them. In the layouts of run 15 and run
+       17, 580 of the 835 reserved tracks have met4 within the keep-out
+       inside an SRAM, and only 255 are free over the block's whole height.
+       No orientation or x position frees them. Turned (W, E, FW, FE),
+       each macro blocks every reserved track through its outline at each
+       of the 736 x phases on the 5 nm grid, in its abstract and in the
+       kit's GDS alike. Unturned (N, S, FN, FS), the GDS would leave up to
+       54 tracks free over a 256x32 macro and 73 over a 512x32 macro, but
+       at least 28 and 26 signal pins then stand on a reserved track at
+       every phase, which DR-8 rules out.
      - major
      - None in the block, since the macro layouts are the kit's. The
        abstract keeps each of those tracks obstructed over the SRAM, and
        the integration notes tell the chip to cross the SRAM columns on
-       met5 or to go round them. The chip's yield rule needs a decision for
-       blocks with kit SRAMs.
-     - abstract check of ``make views`` (run 15)
+       met5 or to go round them. The rule report prints the SRAM figure on
+       a line of its own as not met. The chip's yield rule needs a
+       decision for blocks with kit SRAMs.
+     - abstract check of ``make views`` (run 15), the rule report's SRAM
+       line (run 17), ``flow/scripts/sram_tracks.py`` and the tests
+       ``test_rule_report_sram`` and ``test_sram_tracks``
