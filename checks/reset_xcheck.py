@@ -19,10 +19,150 @@ MODELS = [
     os.path.join(ROOT, "tests", "unit", "models", "sky130_fd_sc_hd__sdlclkp_2.sv"),
 ]
 BENCH = os.path.join(HERE, "reset_xcheck_tb.sv")
+BENCH_TOP = "reset_xcheck_tb"
+BENCH_DUT = "dut"
+
+# Reset of every unit, as the specification's section on clocks, resets and modes gives it
+# Each row names a unit instance (a pattern), a reset input of that unit, the reset pins that assert it
+# and whether it is asserted at once or only on clock edges within the minimum reset length.
+RESETS = [
+    (r"u_sequencer", "rst_n", "core", "at once"),
+    (r"u_fine_delay", "rst_n", "core", "at once"),
+    (r"g_lane\[\d+\]\.u_lane", "rst_n", "core", "at once"),
+    (r"u_canceller", "rst_n", "core", "at once"),
+    (r"g_engine\[\d+\]\.u_engine", "rst_n", "core", "at once"),
+    (r"u_updater", "rst_n", "core", "at once"),
+    (r"", "canceller_rst_n", "core", "at once"),
+    (r"(u_sequencer|u_fine_delay|u_canceller|u_updater)_reset", "rst_in_n", "core", "at once"),
+    (r"g_lane\[\d+\]\.u_lane_reset", "rst_in_n", "core", "at once"),
+    (r"g_engine\[\d+\]\.u_engine_reset", "rst_in_n", "core", "at once"),
+    (r"u_core_reset", "rst_in_n", "core", "at once"),
+    (r"u_core_reset_axil", "rst_in_n", "core", "at once"),
+    (r"u_axil_reset", "rst_in_n", "axil", "at once"),
+    (r"u_axil_slave", "axil_rst_n", "axil", "at once"),
+    (r"u_axil_slave", "ready_rst_n", "either", "at once"),
+    (r"u_axil_slave", "link_rst_n", "axil", "on edges"),
+    (r"u_regs", "rst_n", "core", "on edges"),
+    (r"u_regs", "link_rst_n", "either", "on edges"),
+]
+PINS = {"core": "core", "axil": "axil", "either": "(core || axil)"}
+
+
+def find_flops(check, sources, top, work, timeout):
+    """List every flop with an asynchronous reset, with its reset input and value, from the elaborated RTL."""
+    netlist = os.path.join(work, "elaborated.json")
+    script = f"read_slang --ignore-assertions {' '.join(sources)} --top {top}; proc; write_json {netlist}"
+    run_tool(check, ["yosys", "-q", "-p", script], os.path.join(work, "elaborate.log"), timeout)
+    with open(need_file(netlist, "elaborated netlist")) as handle:
+        module = json.load(handle)["modules"].get(top)
+    if module is None:
+        raise CheckError(f"the elaborated netlist has no module {top}")
+
+    # Name every bit by its visible nets
+    names = {}
+    for name, net in module["netnames"].items():
+        if net.get("hide_name"):
+            continue
+        for bit in net["bits"]:
+            if isinstance(bit, int):
+                names.setdefault(bit, []).append(name)
+
+    # Take each flop with an asynchronous reset
+    flops = []
+    tied = []
+    for cell_name, cell in module["cells"].items():
+        kind = cell["type"]
+        connections = cell["connections"]
+        parameters = cell["parameters"]
+
+        # Read the reset net, polarity and value of each kind
+        if kind in ("$aldff", "$aldffe"):
+            reset_bits, polarity = connections["ALOAD"], int(parameters["ALOAD_POLARITY"], 2)
+            value_bits = connections["AD"]
+            if not all(bit in ("0", "1") for bit in value_bits):
+                raise CheckError(f"{cell_name}: reset value is not a constant")
+            value = "".join(reversed(value_bits))
+        elif kind in ("$adff", "$adffe"):
+            reset_bits, polarity = connections["ARST"], int(parameters["ARST_POLARITY"], 2)
+            value = parameters["ARST_VALUE"]
+        elif kind in ("$dffsr", "$dffsre", "$adlatch"):
+            raise CheckError(f"{cell_name}: flop kind {kind} is not handled")
+        else:
+            continue
+        if not cell_name.startswith("$driver$"):
+            raise CheckError(f"{cell_name}: flop without the name of the variable it drives")
+        path = cell_name[len("$driver$"):]
+        if len(value) != len(connections["Q"]) or len(value) > 32:
+            raise CheckError(f"{path}: reset value {value} does not fit the comparison")
+
+        # Find the unit and its reset input
+        units = []
+        for row in RESETS:
+            match = re.match(rf"{row[0]}(?=\.)", path) if row[0] else None
+            if match or (not row[0] and "." not in path):
+                units.append((match.group(0) if match else "", row))
+        if not units:
+            raise CheckError(f"{path}: a flop with a reset in a unit that the specification does not name")
+        unit = max((name for name, _ in units), key=len)
+        units = [(name, row) for name, row in units if name == unit]
+        if reset_bits[0] in ("0", "1"):
+            tied.append(path)
+            matches = [row for _, row in units]
+        else:
+            aliases = names.get(reset_bits[0], [])
+            matches = [row for _, row in units if f"{unit}.{row[1]}".lstrip(".") in aliases]
+        if polarity != 0 or not matches:
+            raise CheckError(f"{path}: reset {names.get(reset_bits[0], reset_bits)} is not one that the "
+                             f"specification names for unit '{unit or 'top'}'")
+        _, reset_input, pins, assertion = matches[0]
+        flops.append((unit, reset_input, pins, assertion, path, value))
+    return flops, tied
+
+
+def write_flop_checks(path, flops):
+    """Write the bench module that compares each reset flop with its reset value."""
+    lines = [
+        "// Reset flops of the design",
+        "// Written by checks/reset_xcheck.py from the elaborated RTL for one run; not kept in the repository",
+        "module reset_xcheck_flops;",
+        "",
+        "  localparam int ASSERTED = 0;",
+        "  localparam int HELD = 1;",
+        "  localparam int RELEASED = 2;",
+        "",
+        "  int compared = 0;",
+        "  int faults = 0;",
+        "",
+        "  // Compare a flop with its reset value, or only ask that it be known after release",
+        "  function automatic void compare(string name, logic [31:0] value, logic [31:0] reset, int moment, string phase);",
+        "    compared++;",
+        "    if (moment == RELEASED ? $isunknown(value) : value !== reset) begin",
+        "      faults++;",
+        "      $display(\"FLOP %s is %0h, reset value %0h, %s\", name, value, reset, phase);",
+        "    end",
+        "  endfunction",
+        "",
+        "  task automatic check(bit core, bit axil, int moment, string phase);",
+        "    int previous = compared;",
+    ]
+    groups = {}
+    for unit, reset_input, pins, assertion, flop, value in flops:
+        groups.setdefault((unit, reset_input, pins, assertion), []).append((flop, value))
+    for (unit, reset_input, pins, assertion), members in groups.items():
+        condition = PINS[pins] if assertion == "at once" else f"{PINS[pins]} && moment != ASSERTED"
+        lines += ["", f"    // {unit or 'top'}, {reset_input}, {pins}, {assertion}", f"    if ({condition}) begin"]
+        for flop, value in members:
+            lines.append(f"      compare(\"{flop}\", {BENCH_TOP}.{BENCH_DUT}.{flop}, {len(value)}'b{value}, moment, phase);")
+        lines.append("    end")
+    lines += ["", "    $display(\"reset xcheck: %0d reset flops compared, %s\", compared - previous, phase);",
+              "  endtask", "", "endmodule", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="No control output is unknown after the resets, in a four-state run.")
+    parser = argparse.ArgumentParser(description="No control output is unknown after the resets, and every reset "
+                                                 "flop is at its reset value while its reset is held, in a four-state run.")
     parser.add_argument("--sources", nargs="*", help="design sources (default: design.json's RTL)")
     parser.add_argument("--bench", default=BENCH)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "reset_xcheck"))
@@ -34,37 +174,68 @@ def main():
         # The simulator's command line lives in a hook, named by SIM
         simulator = shlex.split(os.environ.get("SIM", DEFAULT_SIM))
         need_file(simulator[0], "simulator hook (SIM)")
-        sources = args.sources
-        if not sources:
-            with open(need_file(os.path.join(ROOT, "design.json"), "design.json")) as handle:
-                sources = [os.path.join(ROOT, path) for path in json.load(handle)["files"]]
-        files = [need_file(path, "source") for path in sources + MODELS + [args.bench]]
+        with open(need_file(os.path.join(ROOT, "design.json"), "design.json")) as handle:
+            design = json.load(handle)
+        sources = args.sources or [os.path.join(ROOT, path) for path in design["files"]]
+        design_files = [os.path.abspath(need_file(path, "source")) for path in sources + MODELS]
         os.makedirs(args.work, exist_ok=True)
+
+        # List the reset flops and write their comparisons
+        flops, tied = find_flops(check, design_files, design["top"], args.work, args.timeout)
+        units = {}
+        for unit, reset_input, pins, assertion, _, _ in flops:
+            units.setdefault(unit or "top", set()).add(reset_input)
+        check.log(f"{len(flops)} flops with a reset in {len(units)} units and reset copies")
+        missing = [row[0] or "top" for row in RESETS
+                   if not any(re.fullmatch(row[0], unit) and reset_input == row[1] for unit, reset_input, *_ in flops)]
+        if missing:
+            raise CheckError(f"no flop with the reset that the specification gives in: {', '.join(missing)}")
+        flop_checks = os.path.join(args.work, "reset_xcheck_flops.sv")
+        write_flop_checks(flop_checks, flops)
+
+        # Run the bench
+        files = design_files + [flop_checks, os.path.abspath(need_file(args.bench, "bench"))]
         file_list = os.path.join(args.work, "files.f")
         with open(file_list, "w") as handle:
-            handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
+            handle.write("\n".join(files) + "\n")
         check.log(f"{len(files)} files in {file_list}")
-
-        # Run and read the verdict
         log = os.path.join(args.work, "run.log")
         try:
-            output = run_tool(check, simulator + [file_list, "reset_xcheck_tb", args.work], log, args.timeout, cwd=ROOT)
-        except CheckError as error:
+            output = run_tool(check, simulator + [file_list, BENCH_TOP, args.work], log, args.timeout, cwd=ROOT)
+            error = None
+        except CheckError as raised:
             with open(log) as handle:
                 output = handle.read()
-            for line in output.splitlines():
-                if line.startswith(("reset xcheck", "XCHECK")):
-                    check.log(line)
-            unknown = sorted(set(re.findall(r"^XCHECK (\S+)", output, re.M)))
-            if unknown:
-                raise CheckError(f"unknown control outputs: {', '.join(unknown)}")
-            raise error
+            error = raised
+
+        # Read the verdict
         for line in output.splitlines():
             if line.startswith(("reset xcheck", "XCHECK")):
                 check.log(line)
-        unknown = re.findall(r"^XCHECK (\S+)", output, re.M)
+        faults = []
+        unknown = sorted(set(re.findall(r"^XCHECK (\S+)", output, re.M)))
         if unknown:
-            return f"unknown control outputs: {', '.join(sorted(set(unknown)))}"
+            faults.append(f"unknown control outputs: {', '.join(unknown)}")
+        by_unit = {}
+        for flop, phase in re.findall(r"^FLOP (\S+) is \S+, reset value \S+, (.*)$", output, re.M):
+            unit = next((unit for unit, _, _, _, path, _ in flops if path == flop), "")
+            by_unit.setdefault(unit or "top", []).append((flop, phase))
+        for unit, found in by_unit.items():
+            first_flop, first_phase = found[0]
+            count = len({flop for flop, _ in found})
+            total = sum(1 for flop in flops if (flop[0] or "top") == unit)
+            fault = f"{unit}: {count} of {total} reset flops wrong, first {first_flop} ({first_phase})"
+            check.log(fault)
+            faults.append(fault)
+        if tied:
+            faults.append(f"reset input tied off at {len(tied)} flops, first {tied[0]}")
+        if faults:
+            return "; ".join(faults)
+        if error:
+            raise error
+        compared = re.search(r"^reset xcheck: (\d+) comparisons of reset flops, 0 faults$", output, re.M)
+        if not compared or int(compared.group(1)) == 0:
+            return f"the run compared no reset flops, see {log}"
         if not re.search(r"^RESET XCHECK PASS$", output, re.M):
             return f"the run gave no verdict, see {log}"
         return ""

@@ -305,8 +305,20 @@ in the README.
 
 The bench passed on the synthesized and the routed netlists of run 17
 from three random starts and from all ones (the sign-off command's
-gate-level check), and the scan shift passed on the routed netlist. The
-four-state reset check (``checks/reset_xcheck.py``) has run on the RTL
-only. A lost reset that the first synchroniser edge hides can pass it,
-as its own negative test showed, so a pass there is weaker evidence than
-the bench's reset runs.
+gate-level check), and the scan shift passed on the routed netlist.
+
+The four-state reset check (``checks/reset_xcheck.py``) runs on the RTL
+only. It asserts both resets at power-up with the clocks stopped, holds
+them for their minimum length with the clocks running, and then resets
+each domain alone and both together in mid-traffic. Besides asking that
+no control output is unknown, it compares every register that has a
+reset with its reset value. The check reads these registers and values
+from the elaborated RTL, and takes from the specification which reset
+clears each unit and whether at once or on clock edges. A register that
+is cleared at once is compared 1 ns after its reset falls, before any
+clock edge, and every register with a reset is compared at the end of
+the minimum length and must be known after release. A unit whose reset
+copy has lost its clear, or whose reset is not connected, therefore
+fails the check although its control outputs stay known. The tests in
+``tests/checks/test_reset_xcheck.py`` show this for lane 5, the updater
+and engine 1.

@@ -5,11 +5,12 @@ module reset_xcheck_tb;
   localparam real CORE_HALF_NS = 4.7165;
   localparam int RESET_CORE_CYCLES = 8;
   localparam int SETTLE_CYCLES = 40;
+  localparam int RELEASE_CORE_CYCLES = 6;
 
   logic        core_clk = 1'b0;
   logic        axil_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
-  logic        axil_rst_n = 1'b0;
+  logic        core_rst_n;
+  logic        axil_rst_n;
   logic [31:0] s_axis_ref_tdata = '0;
   logic        s_axis_ref_tvalid = 1'b0;
   logic        s_axis_ref_tready;
@@ -43,9 +44,14 @@ module reset_xcheck_tb;
   logic [7:0]  scan_out;
 
   shamal_pcc dut (.*);
+  reset_xcheck_flops flops ();
 
   // Clocks: the AXI4-Lite clock is the core clock divided by two, rising edges aligned
-  always #(CORE_HALF_NS) core_clk = !core_clk;
+  bit clocks_on = 1'b0;
+  initial begin
+    wait (clocks_on);
+    forever #(CORE_HALF_NS) core_clk = !core_clk;
+  end
   always @(posedge core_clk) axil_clk <= !axil_clk;
 
   int cycle = 0;
@@ -132,15 +138,29 @@ module reset_xcheck_tb;
   endtask
 
   // Apply a reset for its minimum length, between two falling edges of the core clock
+  // The flops that the reset clears at once are compared 1 ns after it falls, before the next clock
+  // edge, so that a unit whose reset arrives only through the synchroniser's first edge is seen.
   task automatic pulse(bit core, bit axil, string name);
     @(negedge core_clk);
     phase = name;
     if (core) core_rst_n = 1'b0;
     if (axil) axil_rst_n = 1'b0;
+    #1ns;
+    flops.check(core, axil, flops.ASSERTED, {name, ", 1 ns after assertion"});
     repeat (RESET_CORE_CYCLES) @(negedge core_clk);
+    flops.check(core, axil, flops.HELD, {name, ", end of minimum length"});
     core_rst_n = 1'b1;
     axil_rst_n = 1'b1;
     $display("reset xcheck: %s released in core cycle %0d", name, cycle);
+    fork
+      settle(core, axil, name);
+    join_none
+  endtask
+
+  // Look at the reset flops again once every copy and synchroniser has released
+  task automatic settle(bit core, bit axil, string name);
+    repeat (RELEASE_CORE_CYCLES) @(negedge core_clk);
+    flops.check(core, axil, flops.RELEASED, {name, ", after release"});
   endtask
 
   // Offer a few stream samples
@@ -157,16 +177,28 @@ module reset_xcheck_tb;
   endtask
 
   initial begin
-    // Hold both resets for their minimum length from power-up
+    // Assert both resets from power-up with the clocks stopped
+    #1ns;
+    core_rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    #1ns;
+    $display("reset xcheck: both resets asserted with the clocks stopped");
+    flops.check(1'b1, 1'b1, flops.ASSERTED, "power-up, clocks stopped");
+
+    // Hold both resets for their minimum length with the clocks running
+    clocks_on = 1'b1;
     $display("reset xcheck: both resets low for %0d core cycles", RESET_CORE_CYCLES);
     repeat (RESET_CORE_CYCLES) @(negedge core_clk);
     checking = 1'b1;
     phase = "both resets, end of minimum length";
+    flops.check(1'b1, 1'b1, flops.HELD, "power-up, end of minimum length");
     @(negedge core_clk);
     core_rst_n = 1'b1;
     axil_rst_n = 1'b1;
     phase = "after both resets";
     $display("reset xcheck: both resets released in core cycle %0d", cycle);
+    repeat (RELEASE_CORE_CYCLES) @(negedge core_clk);
+    flops.check(1'b1, 1'b1, flops.RELEASED, "power-up, after release");
     repeat (SETTLE_CYCLES) @(posedge core_clk);
 
     // Access the registers and run some traffic
@@ -200,8 +232,9 @@ module reset_xcheck_tb;
     // Verdict
     $display("reset xcheck: %0d samples of the control outputs, %0d unknown", samples, unknown);
     $display("reset xcheck: cleaned tdata unknown in %0d samples, all with tvalid low", data_unknown);
-    if (unknown != 0) begin
-      $error("RESET XCHECK FAIL: %0d unknown control outputs", unknown);
+    $display("reset xcheck: %0d comparisons of reset flops, %0d faults", flops.compared, flops.faults);
+    if (unknown != 0 || flops.faults != 0) begin
+      $error("RESET XCHECK FAIL: %0d unknown control outputs, %0d reset flop faults", unknown, flops.faults);
     end else begin
       $display("RESET XCHECK PASS");
     end
