@@ -12,7 +12,7 @@ synth_run = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2
 PLACE_HOOK := tools/hooks/place.tcl
 CTS_HOOK := tools/hooks/cts.tcl
 ROUTE_HOOK := tools/hooks/route.tcl
-FINISH_HOOK := tools/hooks/finish.tcl
+ECO_HOOK := tools/hooks/eco.tcl
 pnr_run = $(PNR_TOOL) -exit $(1) > $(2) 2>&1
 
 # Equivalence of the synthesized netlist with the RTL: work folder, netlist, hints, slow cell library, macro views, sources

@@ -1,9 +1,9 @@
 # Clock tree hook
 
 # Options of the tree builder
-# Gate copies next to their registers: each integrated clock gate may be copied, so that a gate with
-# thousands of registers behind it no longer sets the depth of the whole balanced tree.
-set cts_tool_options {-clone_clock_gates}
+# None: the clock trunk copies each clock gate by region before the builder runs, and the builder copies
+# no gate behind the tap nets that it is given.
+set cts_tool_options {}
 
 # Free the gates for copying while the tree is built
 # The placement hook keeps logic cones as synthesized, which the database keeps and which also bars gate

@@ -1,4 +1,4 @@
-# Finish hook
+# Routed repair hook
 
 # Repair on extracted wires
 # The router's routed repair extracts, repairs and routes the changes in rounds, until timing holds or
