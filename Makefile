@@ -16,16 +16,16 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 SLOW_LIB := $(PLATFORM)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 MACRO_LIBS := $(PLATFORM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
   $(PLATFORM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 SIGNOFF_OUT := build/signoff/full
 STAMP = python3 flow/scripts/stamp.py
 LAYOUT_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SDC=$(SDC) FLOW_PLACE_HOOK=$(PLACE_HOOK) \
-  FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) FLOW_FINISH_HOOK=$(FINISH_HOOK)
+  FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) FLOW_ECO_HOOK=$(ECO_HOOK)
 
-.PHONY: all platform synth equiv equiv-routed floorplan place cts route finish gds views image early check-floorplan check-place \
+.PHONY: all platform synth equiv equiv-routed floorplan place cts route eco finish gds views image early check-floorplan check-place \
   signoff check-rules check-clocks check-utilization check-scan check-reset clean FORCE
 
 all: gds views equiv equiv-routed check-floorplan check-place early
@@ -55,8 +55,11 @@ $(STAMPS)/cts: $(STAGES)/3_place.odb FORCE
 $(STAMPS)/route: $(STAGES)/4_cts.odb FORCE
 	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl $(SDC_ALL) $(ROUTE_HOOK)
 
-$(STAMPS)/finish: $(STAGES)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(STAGES)/5_2_route.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/report.tcl $(SDC_ALL) $(FINISH_HOOK)
+$(STAMPS)/eco: $(STAGES)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(STAGES)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco.tcl flow/extraction.tcl $(SDC_ALL) $(ECO_HOOK)
+
+$(STAMPS)/finish: $(STAGES)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(STAGES)/5_3_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/extraction.tcl flow/report.tcl $(SDC_ALL)
 
 $(STAMPS)/gds: $(STAGES)/6_final.def FORCE
 	@$(STAMP) $@ $(STAGES)/6_final.def flow/scripts/merge_gds.py $(CELL_GDS)
@@ -109,10 +112,16 @@ $(STAGES)/5_2_route.odb: $(STAMPS)/route
 	$(LAYOUT_ENV) FLOW_DB=$(STAGES)/4_cts.odb $(call pnr_run,flow/route.tcl,$(STAGES)/5_route.log)
 	tail -3 $(STAGES)/5_route.log
 
+# Repair on the routed database with the kit's extraction rules, and routing of the changes
+eco: $(STAGES)/5_3_eco.odb
+$(STAGES)/5_3_eco.odb: $(STAMPS)/eco
+	$(LAYOUT_ENV) FLOW_DB=$(STAGES)/5_2_route.odb $(call pnr_run,flow/eco.tcl,$(STAGES)/5_3_eco.log)
+	tail -3 $(STAGES)/5_3_eco.log
+
 # Fill, final database and timing on extracted wires
 finish: $(STAGES)/6_final.def
 $(STAGES)/6_final.def: $(STAMPS)/finish
-	$(LAYOUT_ENV) FLOW_DB=$(STAGES)/5_2_route.odb $(call pnr_run,flow/finish.tcl,$(STAGES)/6_final.log)
+	$(LAYOUT_ENV) FLOW_DB=$(STAGES)/5_3_eco.odb $(call pnr_run,flow/finish.tcl,$(STAGES)/6_final.log)
 	tail -3 $(STAGES)/6_final.log
 
 # GDS merged from the kit's cell and SRAM layouts

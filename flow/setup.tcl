@@ -41,4 +41,5 @@ if {[info exists ::env(FLOW_DB)]} {
 # Constraints and wire values
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}

@@ -1,0 +1,41 @@
+# Repair on the routed database
+
+set flow_corners {slow fast}
+source flow/setup.tcl
+source flow/extraction.tcl
+source $platform/rules/padding.tcl
+source $platform/rules/clock_layers.tcl
+set block [ord::get_db_block]
+source $::env(FLOW_ECO_HOOK)
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Report the routed design on corner parasitics
+extract_corners $results/5_3_before {slow fast}
+report_extracted "eco: before"
+report_check_types -max_slew -max_capacitance -max_fanout > $results/5_3_before.worst.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/5_3_before.electrical.txt
+
+# Repair on extracted wires
+# The repair extracts with the slow corner's rules, routes its changes and extracts again, in rounds until
+# timing and limits hold or the rounds are spent. The limit margin covers the difference that remains
+# between the flow's extraction and sign-off's.
+repair_on_extraction $routed_repair_rounds $hold_margin $routed_setup_margin $routed_limit_margin \
+  [dict get $extraction_rules slow] $route_time_limit
+detailed_route -check_only -output_drc $results/5_3_route_check.rpt
+set violations 0
+if {[file exists $results/5_3_route_check.rpt]} {
+  set report_file [open $results/5_3_route_check.rpt]
+  set violations [regexp -all {violation type:} [read $report_file]]
+  close $report_file
+}
+puts "eco: $violations router violations after repair"
+
+# Report again and save
+extract_corners $results/5_3_after {slow fast}
+report_extracted "eco: after"
+report_check_types -max_slew -max_capacitance -max_fanout > $results/5_3_after.worst.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/5_3_after.electrical.txt
+write_db $results/5_3_eco.odb
+puts "eco: done"
