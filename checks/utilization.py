@@ -8,8 +8,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from checklib import ROOT, Check, CheckError, load_database, need_file
 
+# The specification's outline section derives the band from the outline's rounding and run 17's cells
 UTILIZATION_TARGET = 55.0
-UTILIZATION_BAND = 5.0
+UTILIZATION_BAND = 0.25
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
 MAX_AREA_MM2 = 7.0
@@ -77,7 +78,7 @@ def main():
             f"macros              {macro_area / square:.0f} um2",
             f"fill, decap, tap    {physical_area / square:.0f} um2 (not counted)",
             f"padding             {padding_area / square:.0f} um2 (not counted)",
-            f"utilization         {utilization:.2f}% (target {UTILIZATION_TARGET:.0f}% +- {UTILIZATION_BAND:.0f})",
+            f"utilization         {utilization:.2f}% (target {UTILIZATION_TARGET:.0f}% +- {UTILIZATION_BAND:.2f})",
             f"with padding        {with_padding:.2f}%",
         ]
         for line in lines[1:]:
@@ -90,7 +91,7 @@ def main():
         # Judge
         faults = []
         if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_BAND:
-            faults.append(f"utilization {utilization:.2f}% is off the {UTILIZATION_TARGET:.0f}% target by more than {UTILIZATION_BAND:.0f} points")
+            faults.append(f"utilization {utilization:.2f}% is off the {UTILIZATION_TARGET:.0f}% target by more than {UTILIZATION_BAND:.2f} points")
         if abs(aspect / ASPECT_RATIO - 1) > ASPECT_TOLERANCE:
             faults.append(f"aspect ratio {aspect:.4f} is not {ASPECT_RATIO} within {100 * ASPECT_TOLERANCE:.0f}%")
         if die_area_mm2 > MAX_AREA_MM2:

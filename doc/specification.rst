@@ -600,7 +600,10 @@ and 13.6 um, a die of height ``h`` and width 1.4 ``h`` holds a core of
      - 55.06%
 
 The later runs measure their own utilization against this core (see the
-status table in the README).
+status table in the README). It must stay within 0.25 points of 55%,
+because one row of rounding moves it by 0.07 points and the routed cell
+area of run 17 (1,244,739 um2, 54.84%) already lies 0.22 points below
+that of run 13.
 
 Macro x phase
 ~~~~~~~~~~~~~

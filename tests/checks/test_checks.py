@@ -168,14 +168,15 @@ def test_clock_report_skew(platform, tmp_path):
 
 # Utilization
 
-def utilization_case(path, rows, sites, cells_per_row):
-    """Write a placed DEF of buffers in full rows."""
+def utilization_case(path, rows, sites, cells_per_row, short_rows=0):
+    """Write a placed DEF of buffers in full rows, the first short_rows of them with one buffer fewer."""
+    counts = [cells_per_row - (r < short_rows) for r in range(rows)]
     lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN utilization_case ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {sites * 460} {rows * 2720} ) ;"]
     lines += [f"ROW row_{r} unithd 0 {r * 2720} {'FS' if r % 2 else 'N'} DO {sites} BY 1 STEP 460 0 ;" for r in range(rows)]
-    lines.append(f"COMPONENTS {rows * cells_per_row} ;")
+    lines.append(f"COMPONENTS {sum(counts)} ;")
     for r in range(rows):
-        for c in range(cells_per_row):
+        for c in range(counts[r]):
             lines.append(f"- cell_{r}_{c} {CELLS}buf_1 + PLACED ( {c * 5 * 460} {r * 2720} ) {'FS' if r % 2 else 'N'} ;")
     lines += ["END COMPONENTS", "END DESIGN", ""]
     with open(path, "w") as handle:
@@ -184,13 +185,22 @@ def utilization_case(path, rows, sites, cells_per_row):
 
 
 def test_utilization_on_target(platform, tmp_path):
-    case = utilization_case(str(tmp_path / "target.def"), 17, 140, 26)
+    # Fill 1,320 of 2,397 sites, 55.07%
+    case = utilization_case(str(tmp_path / "target.def"), 17, 141, 26, short_rows=2)
     expect_pass(openroad_python("utilization.py", case, "--platform", platform), "utilization")
 
 
 def test_utilization_low(platform, tmp_path):
     case = utilization_case(str(tmp_path / "low.def"), 17, 140, 10)
     expect_fail(openroad_python("utilization.py", case, "--platform", platform), "utilization", ["utilization"])
+
+
+# Both stand just outside the specification's band and well inside the 5 points that the check once took
+@pytest.mark.parametrize("short_rows, figure", [(0, "55.32%"), (5, "54.69%")])
+def test_utilization_off_band(platform, tmp_path, short_rows, figure):
+    case = utilization_case(str(tmp_path / "off.def"), 17, 141, 26, short_rows=short_rows)
+    expect_fail(openroad_python("utilization.py", case, "--platform", platform), "utilization",
+                [f"utilization {figure} is off the 55% target by more than 0.25 points"])
 
 
 def test_utilization_aspect(platform, tmp_path):
