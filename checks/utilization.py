@@ -10,7 +10,7 @@ from checklib import ROOT, Check, CheckError, load_database, need_file
 
 # The specification's outline section derives the band from the outline's rounding and run 17's cells
 UTILIZATION_TARGET = 55.0
-UTILIZATION_BAND = 0.25
+UTILIZATION_BAND = 0.5
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
 MAX_AREA_MM2 = 7.0

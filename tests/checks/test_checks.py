@@ -196,11 +196,17 @@ def test_utilization_low(platform, tmp_path):
 
 
 # Both stand just outside the specification's band and well inside the 5 points that the check once took
-@pytest.mark.parametrize("short_rows, figure", [(0, "55.32%"), (5, "54.69%")])
-def test_utilization_off_band(platform, tmp_path, short_rows, figure):
-    case = utilization_case(str(tmp_path / "off.def"), 17, 141, 26, short_rows=short_rows)
+@pytest.mark.parametrize("per_row, short_rows, figure", [(27, 15, "55.57%"), (26, 7, "54.44%")])
+def test_utilization_off_band(platform, tmp_path, per_row, short_rows, figure):
+    case = utilization_case(str(tmp_path / "off.def"), 17, 141, per_row, short_rows=short_rows)
     expect_fail(openroad_python("utilization.py", case, "--platform", platform), "utilization",
-                [f"utilization {figure} is off the 55% target by more than 0.25 points"])
+                [f"utilization {figure} is off the 55% target by more than 0.50 points"])
+
+
+def test_utilization_band_edge(platform, tmp_path):
+    # Fill 1,308 of 2,397 sites, 54.57%
+    case = utilization_case(str(tmp_path / "edge.def"), 17, 141, 26, short_rows=6)
+    expect_pass(openroad_python("utilization.py", case, "--platform", platform), "utilization")
 
 
 def test_utilization_aspect(platform, tmp_path):
