@@ -53,10 +53,10 @@ $(STAMPS)/cts: $(STAGES)/3_place.odb FORCE
 	@$(STAMP) $@ $(STAGES)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl $(SDC_ALL) $(CTS_HOOK)
 
 $(STAMPS)/route: $(STAGES)/4_cts.odb FORCE
-	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl $(SDC_ALL) $(ROUTE_HOOK)
+	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/clock_nets.tcl flow/report.tcl $(SDC_ALL) $(ROUTE_HOOK)
 
 $(STAMPS)/eco: $(STAGES)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(STAGES)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco.tcl flow/extraction.tcl $(SDC_ALL) $(ECO_HOOK)
+	@$(STAMP) $@ $(STAGES)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco.tcl flow/extraction.tcl flow/clock_nets.tcl flow/clock_stubs.tcl $(SDC_ALL) $(ECO_HOOK) $(ROUTE_HOOK)
 
 $(STAMPS)/finish: $(STAGES)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $(STAGES)/5_3_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/extraction.tcl flow/report.tcl $(SDC_ALL)

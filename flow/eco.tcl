@@ -7,6 +7,9 @@ source $platform/rules/padding.tcl
 source $platform/rules/clock_layers.tcl
 set block [ord::get_db_block]
 source $::env(FLOW_ECO_HOOK)
+source $::env(FLOW_ROUTE_HOOK)
+source flow/clock_nets.tcl
+source flow/clock_stubs.tcl
 set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -16,6 +19,12 @@ extract_corners $results/5_3_before {slow fast}
 report_extracted "eco: before"
 report_check_types -max_slew -max_capacitance -max_fanout > $results/5_3_before.worst.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/5_3_before.electrical.txt
+
+# Clock branch pins reached on met3
+# Rule 1 allows met1 and met2 on a clock branch net only within 1 um of its pins.
+set branches [clock_branch_nets $block {core_clk axil_clk}]
+repair_clock_stubs $block $branches $clock_pin_reach $clock_stub_rounds
+repair_routed_antennas 3
 
 # Repair on extracted wires
 # The repair extracts with the slow corner's rules, routes its changes and extracts again, in rounds until
@@ -31,6 +40,10 @@ if {[file exists $results/5_3_route_check.rpt]} {
   close $report_file
 }
 puts "eco: $violations router violations after repair"
+
+# Clock pins again after the repair's routing
+repair_clock_stubs $block $branches $clock_pin_reach 1
+repair_routed_antennas 3
 
 # Report again and save
 extract_corners $results/5_3_after {slow fast}

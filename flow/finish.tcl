@@ -7,16 +7,6 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# Remove the met3 blockages over clock pins
-set removed 0
-foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "met3"} {
-    odb::dbObstruction_destroy $obstruction
-    incr removed
-  }
-}
-puts "finish: $removed met3 blockages removed"
-
 # Fill
 # Padding sites and every other gap take plain fill cells, which carry no metal above the rails and so
 # keep their distance from the routed wires.
