@@ -1,6 +1,7 @@
 # Clock pin stubs
 
-# Find clock branch wires on met1 and met2 farther than the reach from every pin of their net
+# Find clock branch wires and vias on met1 and met2 farther than the reach from every pin of their net
+# A via counts with its met1, met2 and cut shapes.
 proc clock_stub_faults {branches reach} {
   set faults {}
   foreach net $branches {
@@ -8,7 +9,12 @@ proc clock_stub_faults {branches reach} {
     foreach iterm [$net getITerms] {
       foreach geometry [$iterm getGeometries] {
         set rect [lindex $geometry 1]
-        lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] [$iterm getInst]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] { lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""] }
       }
     }
     if {[$net getWire] eq "NULL" || ![llength $pins]} continue
@@ -16,22 +22,34 @@ proc clock_stub_faults {branches reach} {
     $iterator begin [$net getWire]
     set shape [odb::dbShape]
     while {[$iterator next $shape]} {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getName] ni {met1 met2}} continue
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      set nearest ""
-      set inside 0
-      foreach pin $pins {
-        lassign $pin x0 y0 x1 y1
-        if {[$shape xMin] >= $x0 - $reach && [$shape xMax] <= $x1 + $reach &&
-            [$shape yMin] >= $y0 - $reach && [$shape yMax] <= $y1 + $reach} {
-          set inside 1
-          break
+      set boxes {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set outline [$via getBBox]
+        set dx [expr {[$shape xMin] - [$outline xMin]}]
+        set dy [expr {[$shape yMin] - [$outline yMin]}]
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] ni {met1 via met2 via2}} continue
+          lappend boxes [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
         }
-        set distance [expr {max(0, $x0 - [$shape xMax], [$shape xMin] - $x1) + max(0, $y0 - [$shape yMax], [$shape yMin] - $y1)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $pin] }
+      } elseif {[[$shape getTechLayer] getName] in {met1 met2}} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
-      if {!$inside} { lappend faults [list $net [lindex $nearest 1]] }
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set nearest ""
+        set inside 0
+        foreach pin $pins {
+          lassign $pin x0 y0 x1 y1
+          if {$bx0 >= $x0 - $reach && $bx1 <= $x1 + $reach && $by0 >= $y0 - $reach && $by1 <= $y1 + $reach} {
+            set inside 1
+            break
+          }
+          set distance [expr {max(0, $x0 - $bx1, $bx0 - $x1) + max(0, $y0 - $by1, $by0 - $y1)}]
+          if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $pin] }
+        }
+        if {!$inside} { lappend faults [list $net [lindex $nearest 1]] }
+      }
     }
   }
   return $faults
@@ -133,4 +151,68 @@ proc repair_routed_antennas {rounds} {
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
   }
   check_antennas
+}
+
+# Move the cell beside a clock stub that rerouting leaves
+# Where the router joins two abutting clock cells by a short met2 or met1 wire from pin to pin, the wire
+# stays off met3 however the tracks are cleared. The cell whose pin is nearest is moved along its row by each shift in
+# turn, with every other cell locked, and the nets of the moved cells are routed again.
+proc nudge_clock_sinks {block branches reach shifts} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach_dbu [expr {round($reach * $dbu)}]
+  foreach shift $shifts {
+    set faults [clock_stub_faults $branches $reach_dbu]
+    if {![llength $faults]} return
+    set sinks [dict create]
+    foreach fault $faults {
+      set inst [lindex $fault 1 4]
+      if {$inst ne "" && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        dict set sinks [$inst getName] $inst
+      }
+    }
+    puts "clock stubs: [llength $faults] shapes left, moving [dict size $sinks] cells by $shift um"
+
+    # Move the sinks with every other cell locked
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $sinks [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    dict for {name inst} $sinks {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + round($shift * $dbu)}] $y
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Route the moved cells' nets again
+    set nets [dict create]
+    dict for {name inst} $sinks {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+      }
+    }
+    dict for {name net} $nets { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+  }
+  puts "clock stubs: [llength [clock_stub_faults $branches $reach_dbu]] shapes left after moving cells"
+}
+
+# Clear clock stubs by rerouting, then by moving cells
+proc clear_clock_stubs {block branches reach rounds shifts} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  repair_clock_stubs $block $branches $reach $rounds
+  foreach shift $shifts {
+    if {![llength [clock_stub_faults $branches [expr {round($reach * $dbu)}]]]} break
+    nudge_clock_sinks $block $branches $reach [list $shift]
+    repair_clock_stubs $block $branches $reach 1
+  }
+  set left [llength [clock_stub_faults $branches [expr {round($reach * $dbu)}]]]
+  puts "clock stubs: $left shapes off met3 and met4 beyond the pin reach at the end"
+  return $left
 }

@@ -23,7 +23,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 # Clock branch pins reached on met3
 # Rule 1 allows met1 and met2 on a clock branch net only within 1 um of its pins.
 set branches [clock_branch_nets $block {core_clk axil_clk}]
-repair_clock_stubs $block $branches $clock_pin_reach $clock_stub_rounds
+clear_clock_stubs $block $branches $clock_pin_reach $clock_stub_rounds $clock_stub_shifts
 repair_routed_antennas 3
 
 # Repair on extracted wires
@@ -42,7 +42,7 @@ if {[file exists $results/5_3_route_check.rpt]} {
 puts "eco: $violations router violations after repair"
 
 # Clock pins again after the repair's routing
-repair_clock_stubs $block $branches $clock_pin_reach 1
+clear_clock_stubs $block $branches $clock_pin_reach 1 $clock_stub_shifts
 repair_routed_antennas 3
 
 # Report again and save

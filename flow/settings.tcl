@@ -63,9 +63,11 @@ set routed_repair_rounds 3
 set routed_setup_margin 0.20
 # The sign-off extraction found 4 pins up to 10% over the slew limit where the routed repair had kept 15%.
 set routed_limit_margin 25
-# Rule 1's reach of clock branch wires on met1 and met2 from a pin, and rounds of rerouting to meet it
+# Rule 1's reach of clock branch wires on met1 and met2 from a pin, rounds of rerouting to meet it, and
+# the shifts along the row, in multiples of 8 sites, that move a cell where rerouting can't
 set clock_pin_reach 1.0
 set clock_stub_rounds 2
+set clock_stub_shifts {3.68 -7.36 11.04 -14.72 18.40}
 
 # Fill
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
