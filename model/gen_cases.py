@@ -282,6 +282,52 @@ def case_zeroing():
     return dict(ref=ref, comp=comp, events=events, check_coef=True)
 
 
+# Transponder echo
+
+DEPTH_SNR_DB = 40.0
+DEPTH_MIN_DB = 46.0
+
+
+def transponder_response():
+    # Form the path on a fine frequency grid, then keep its first 256 taps
+    size = 1024
+    frequency = np.fft.fftfreq(size)
+    ripple = (0.25 * np.sin(2 * np.pi * 6 * frequency)
+              + 0.08 * np.sin(2 * np.pi * 29 * frequency + 1.0)
+              + 0.03 * np.sin(2 * np.pi * 83 * frequency + 2.0))
+    gain = 1 + 0.05 * np.cos(2 * np.pi * 45 * frequency)
+    response = polar(0.7, 40) * np.exp(-2j * np.pi * 100 * frequency) * np.exp(1j * ripple) * gain
+    return np.fft.ifft(response)[:256]
+
+
+def depth_case(seed, count, mu_steps, window):
+    rng = np.random.default_rng(seed)
+    ref = gaussian_reference(rng, count, 500)
+    events = [(0, ADDR_DELAY, delay_value(20.9)), (0, ADDR_DELAY_RATE, 26), (0, ADDR_CTRL, 1)]
+    events += [(k, ADDR_MU, mu) for k, mu in mu_steps]
+    xd = delayed_reference(to_words(ref), events)
+
+    # Quantize the echo and the noise apart, so that the bench can tell the residual echo from the noise
+    echo = quantize(channel_echo(xd, dict(enumerate(transponder_response()))))
+    echo_power = np.mean(np.sum(echo[256:] ** 2, axis=1))
+    noise_rms = math.sqrt(echo_power / 2) * 10 ** (-DEPTH_SNR_DB / 20)
+    noise = quantize(complex_noise(rng, count, noise_rms))
+    comp = echo + noise
+    if np.any(np.abs(comp) > 2047):
+        raise RuntimeError("the depth composite clips")
+    return dict(ref=ref, comp=comp, events=events, check_coef=True, echo=echo,
+                depth=(count - window, DEPTH_MIN_DB))
+
+
+def case_depth():
+    return depth_case(201, 24576, [(0, 0x3333), (12288, 0x1000)], 4096)
+
+
+def case_depth_mu0():
+    # Leave MU at 0, so that the depth check must fail
+    return depth_case(201, 4096, [(0, 0)], 2048)
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "lead_phases": case_lead_phases,
@@ -295,6 +341,8 @@ CASE_BUILDERS = {
     "sets": case_sets,
     "axi": case_axi,
     "zeroing": case_zeroing,
+    "depth": case_depth,
+    "depth_mu0": case_depth_mu0,
 }
 
 
@@ -331,6 +379,22 @@ def erle_figures(model, count):
     return figures
 
 
+def depth_db(model, echo, first, last):
+    # Take the residual echo as the cleaned sample less the composite's noise
+    clean = np.stack([model.clean_i[first:last], model.clean_q[first:last]], axis=1)
+    noise = np.array(model.comp[first:last]) - echo[first:last]
+    residual = np.sum((clean - noise) ** 2)
+    return 10 * math.log10(np.sum(echo[first:last] ** 2) / max(residual, 1))
+
+
+def convergence_sample(model, echo, final_db):
+    # Find the first 1,024-sample span within 1 dB of the final depth
+    for first in range(0, len(echo) - 1024 + 1, 256):
+        if depth_db(model, echo, first, first + 1024) >= final_db - 1.0:
+            return first
+    return None
+
+
 def build_case(name):
     case = CASE_BUILDERS[name]()
     ref_words = reference_words(case["ref"])
@@ -354,16 +418,21 @@ def write_case(name, output):
         f"expected SAMPLE_COUNT 0x{model.sample_count:08x}",
         f"clamp events {model.clamp_count}",
     ]
+    if "depth" in case:
+        first, minimum = case["depth"]
+        notes.append(f"minimum depth {minimum:.1f} dB over samples {first} to {count - 1}")
     write_mem(folder / "count.mem", [count], 8, notes)
     write_mem(folder / "ref.mem", ref_words, 8)
     write_mem(folder / "comp.mem", comp_words, 8)
     write_mem(folder / "clean.mem", model.clean_words(), 8)
     write_mem(folder / "events.mem", event_words(events), 16)
-    for optional in ("coef.mem", "pages.mem"):
+    for optional in ("coef.mem", "pages.mem", "echo.mem"):
         (folder / optional).unlink(missing_ok=True)
     if case["check_coef"]:
         write_mem(folder / "coef.mem", model.coef_words(), 8)
         write_mem(folder / "pages.mem", [model.active_page_word()], 8)
+    if "echo" in case:
+        write_mem(folder / "echo.mem", reference_words(case["echo"]), 8)
     size = sum(path.stat().st_size for path in folder.iterdir())
     written = sum(record["written"] for record in model.update_log)
     print(f"{name}: {count} samples, {len(events)} writes, {written} lane updates, "
@@ -372,6 +441,16 @@ def write_case(name, output):
     if name == "workload":
         for first, figure in erle_figures(model, count):
             print(f"  samples {first}..{first + 511}: residual {figure:.1f} dB below the composite", flush=True)
+    if "depth" in case:
+        first, minimum = case["depth"]
+        for start in range(0, count, 4096):
+            figure = depth_db(model, case["echo"], start, min(start + 4096, count))
+            print(f"  samples {start}..{min(start + 4096, count) - 1}: residual echo {figure:.1f} dB below the echo",
+                  flush=True)
+        final = depth_db(model, case["echo"], first, count)
+        converged = convergence_sample(model, case["echo"], final)
+        print(f"  depth {final:.1f} dB over samples {first}..{count - 1} (at least {minimum:.1f} dB required), "
+              f"within 1 dB of it from sample {converged}", flush=True)
     return size
 
 
