@@ -415,6 +415,197 @@ fetched in that slot. The swap of lane ``L``'s page bit for set ``s``
 takes effect from the first sample of block ``b + 2``, tagged with ``s``,
 whatever set is selected then.
 
+Cancellation depth and convergence
+----------------------------------
+
+The cancellation depth is the power of the echo in the composite over the
+power of the echo that is left in the cleaned output. It is set by the
+step size, by the noise in the composite and by the number formats. This
+section states the depth and the convergence time for one transponder
+echo, with the register settings that give them. The figures come from the
+reference model, and the bench run ``depth`` shows the same depth on the
+RTL.
+
+Echo
+~~~~
+
+The echo is a fixed transponder response applied to ``x_d``. The path
+delay drifts, and ``DELAY_RATE`` makes the fine delay follow it, so the
+response that the FIR must learn stays the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Reference
+     - white Gaussian, 500 LSB rms in I and in Q (12 dB below full scale)
+   * - Path delay
+     - 20.9 samples at sample 0, rising by ``26 * 2^-22`` sample per
+       sample, so that the integer delay steps from 20 to 21 at sample
+       16,132
+   * - Transponder response
+     - 256 taps, a main path of gain 0.7 at 40 degrees on tap 100, with
+       the group-delay and amplitude ripple given below
+   * - Noise
+     - white Gaussian, 40 dB below the echo power (SNR 40 dB)
+   * - Composite
+     - echo plus noise, each rounded to 12 bits, never clipped
+   * - Length
+     - 24,576 samples (384 blocks, 7.4 ms)
+
+With ``f`` in cycles per sample, the response is
+
+.. code-block:: text
+
+   H(f)   = 0.7 exp(j 40 deg) exp(-j 2 pi 100 f) exp(j phi(f)) (1 + 0.05 cos(2 pi 45 f))
+   phi(f) = 0.25 sin(2 pi 6 f) + 0.08 sin(2 pi 29 f + 1) + 0.03 sin(2 pi 83 f + 2)
+
+A phase term of ``b`` radians with a period of ``1 / tau`` in frequency
+gives a group-delay ripple of ``b * tau`` samples peak and a pair of echoes
+of about ``b / 2`` at ``tau`` samples either side of the main path. The
+ripple is therefore 1.5, 2.3 and 2.5 samples peak (0.45, 0.70 and
+0.75 us), and the echoes reach from tap 17 to tap 183. Sampled on 1,024
+points, the response holds 62.8 dB less energy beyond tap 255 than within
+it, and that part is dropped.
+
+Noise means everything in the composite other than the echo, the distant
+station's carrier included. Because the echo is formed on ``x_d``, the
+interpolator's own error against a continuous path delay is not part of
+these figures. For a white reference that error is about 8 dB below the
+signal at a fraction of one half, because the cubic interpolator is exact
+only at a zero fraction. The depth on a real path therefore also depends
+on the bandwidth of the transmit stream, and it is not stated here.
+
+Register settings
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value
+     - Reason
+   * - ``DELAY``
+     - 0x0539_999A (20.9 samples), before the first sample
+     - the path delay at sample 0
+   * - ``DELAY_RATE``
+     - 26
+     - the path's drift
+   * - ``CTRL``
+     - 1 (``ADAPT`` on, set 0)
+     -
+   * - ``MU``
+     - 0x3333 (0.2) from block 0, then 0x1000 (1/16) from block 192
+     - the fastest convergence first, then a deeper steady state
+   * - ``EPS``
+     - 0x1000 (reset value)
+     - adds 0.013% to a block power ``P`` of about ``3 * 10^7``
+   * - ``POWER_FLOOR``
+     - 0x1_0000 (reset value)
+     - 27 dB below that block power, so every block updates
+
+Convergence and steady depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a white reference, the normalized step takes each coefficient error
+down by the factor ``1 - mu`` on average, where ``mu = MU / 2^16``. The
+gradient of a tap sums only 64 products, while the residual echo of all
+256 taps adds to each of them. Each update therefore also adds noise of
+``4 mu^2`` times the residual echo and noise power, where 4 is 256 taps
+over 64 samples. Every tap is updated once in four blocks, so over each
+256 samples the residual echo power ``R`` follows
+
+.. code-block:: text
+
+   R  <-  ((1 - mu)^2 + 4 mu^2) R  +  4 mu^2 N
+
+where ``N`` is the noise power. The residual falls fastest at
+``mu = 0.2``, by about 1 dB per four blocks. It settles at about
+``SNR + 10 log10((2 - 5 mu) / (4 mu))`` dB below the echo, and it does not
+converge for ``mu >= 0.4``. A smaller step settles deeper but converges
+more slowly, which is why the settings above start at 0.2 and change to
+1/16 once the residual is within a few dB of the first steady state. The
+model agrees with the formula on this echo. Its convergence is the slope
+over samples 1,024 to 6,143 from zero coefficients, and its steady depth
+is taken over samples 4,096 to 12,287 of a run that starts from the
+response rounded to 16 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MU``
+     - Convergence, dB per four blocks (formula, model)
+     - Steady depth at 40 dB SNR, dB (formula, model)
+   * - 0x4000 (0.25)
+     - 0.90, 0.91
+     - 38.8, 38.6
+   * - 0x3333 (0.2)
+     - 0.97, 0.99
+     - 41.0, 40.8
+   * - 0x2000 (0.125)
+     - 0.82, 0.82
+     - 44.4, 43.9
+   * - 0x1000 (0.0625)
+     - 0.48, 0.48
+     - 48.3, 47.3
+
+At 40 dB SNR the noise sets the depth. The number formats set the floors
+below, each measured in the model on the same echo:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Depth
+     - Limited by
+   * - 40 dB SNR, the settings above
+     - 46.9 dB
+     - the noise
+   * - No noise, the settings above
+     - 51.2 dB
+     - the 12-bit composite and cleaned samples, whose rounding drives
+       the gradient like noise, and the rounding of each coefficient step
+       to ``2^-14``
+   * - No noise, no adaptation, coefficients equal to the response
+       rounded to 16 bits
+     - 61.5 dB
+     - the rounding of the composite and of the cleaned output to 12 bits
+   * - Coefficient rounding alone
+     - 69.7 dB
+     - the 14 fraction bits of the coefficients
+
+Depth and convergence time
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The depth is measured as ``10 log10(sum |y|^2 / sum |e - (d - y)|^2)``
+over the last 4,096 samples, where ``y`` is the echo as rounded into the
+composite, ``d`` the composite and ``e`` the cleaned sample, so
+``d - y`` is the composite's noise. The convergence time is the first
+sample from which the depth over 1,024 samples comes within 1 dB of the
+final depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Value
+   * - Depth over samples 20,480 to 24,575
+     - 46.9 dB, in the model and on the RTL
+   * - Convergence time
+     - 17,920 samples (280 blocks, 5.4 ms)
+   * - Depth and convergence time over seven reference and noise seeds
+     - 46.6 to 47.3 dB, 16,640 to 19,200 samples
+   * - Depth that the bench run ``depth`` requires
+     - at least 46.0 dB
+
+The workload run reports only 5.3 dB, because it stops long before it has
+converged. Its 2,048 samples give each tap at most eight updates, its
+first two blocks carry no estimate, and at ``MU`` 0x4000 the residual
+falls by about 0.9 dB per four blocks. It also measures the residual
+against the composite, whose wanted signal and noise lie 27 dB below its
+echo.
+
 Registers
 ---------
 
