@@ -80,8 +80,13 @@ Bench runs are named by their ``+test=`` argument (see
        cell pins need met1 and met2 vias.
      - major
      - The rule allows met1 and met2 only for the via stack and pin access
-       within 1 um of a cell pin.
-     - rule report on the routed database
+       within 1 um of a cell pin. The router left 78 longer stubs in run
+       17, where signal wires held the met3 tracks over a clock pin, and
+       pin-to-pin jumpers between abutting padding buffers. The ECO stage
+       routes such clock nets first on cleared tracks and moves a cell
+       that rerouting can't clear (runs 18 to 20).
+     - rule report on the routed database (run 20: no fault); the ECO
+       stage's own count in ``5_3_eco.log``
    * - DR-10
      - An empty padding site breaks the nwell spacing rule, so the padding
        rule could not pass on a clean database.
