@@ -2,7 +2,7 @@
 
 module shamal_pcc_tb;
 
-  localparam int MAX_SAMPLES = 8192;
+  localparam int MAX_SAMPLES = 32768;
   localparam int MAX_EVENTS = 8192;
   localparam int COEF_WORDS = 2048;
   localparam int REST_CYCLES = 100;
@@ -216,6 +216,15 @@ module shamal_pcc_tb;
   logic [63:0] event_words [0:MAX_EVENTS];
   logic [31:0] coef_words [0:COEF_WORDS-1];
   logic [31:0] page_words [0:0];
+  logic [31:0] echo_words [0:MAX_SAMPLES-1];
+
+  // Cancellation depth over the last samples of a case
+  bit     depth_expected = 1'b0;
+  int     depth_first = 0;
+  real    depth_minimum = 0.0;
+  real    echo_energy = 0.0;
+  real    residual_energy = 0.0;
+  int     depth_samples = 0;
 
   // Stream timing per sample
   longint ref_accept [0:MAX_SAMPLES+1];
@@ -397,6 +406,8 @@ module shamal_pcc_tb;
         if (m_axis_clean_tdata !== expected)
           fail($sformatf("cleaned sample %0d mismatch: expected %s, got %s", clean_count, show_sample(expected),
                          show_sample(m_axis_clean_tdata)));
+        if (depth_expected && clean_count >= depth_first)
+          add_depth_sample(clean_count, m_axis_clean_tdata);
         clean_count++;
         clean_valid_seen = 1'b0;
         last_transfer = cycle;
@@ -648,6 +659,8 @@ module shamal_pcc_tb;
         expected_delay = value;
         found++;
       end
+      if ($sscanf(line, "// minimum depth %f dB over samples %d to", depth_minimum, depth_first) == 2)
+        depth_expected = 1'b1;
     end
     if (handle != 0)
       $fclose(handle);
@@ -703,6 +716,11 @@ module shamal_pcc_tb;
     if (coef_expected)
       $readmemh({folder, "coef.mem"}, coef_words);
     pages_expected = file_exists({folder, "pages.mem"});
+    if (depth_expected) begin
+      if (!file_exists({folder, "echo.mem"}))
+        fail($sformatf("case %s gives a depth but no echo.mem", test_name));
+      $readmemh({folder, "echo.mem"}, echo_words);
+    end
     if (pages_expected)
       $readmemh({folder, "pages.mem"}, page_words);
     $display("%s: %0d samples, %0d register writes, coefficients %0s, active pages %0s, end counts %0s", test_name,
@@ -727,6 +745,9 @@ module shamal_pcc_tb;
     delay_int_min = 1 << 20;
     delay_check_pending = 1'b0;
     event_next = 0;
+    echo_energy = 0.0;
+    residual_energy = 0.0;
+    depth_samples = 0;
   endtask
 
   // Read DELAY back once the sample after a write has been taken
@@ -965,6 +986,48 @@ module shamal_pcc_tb;
     end
     if (axil_checker.writes_open != 0 || axil_checker.reads_open != 0)
       fail("an AXI4-Lite request is still open at the end");
+  endtask
+
+  // Add the echo and the residual echo of one cleaned sample
+  // The residual echo is the cleaned sample less the composite's noise, which is the composite less its echo.
+  function automatic void add_depth_sample(input int index, input logic [31:0] cleaned);
+    int echo_i;
+    int echo_q;
+    int residual_i;
+    int residual_q;
+    echo_i = int'($signed(echo_words[index][11:0]));
+    echo_q = int'($signed(echo_words[index][27:16]));
+    residual_i = int'($signed(cleaned[11:0])) - (int'($signed(comp_words[index][11:0])) - echo_i);
+    residual_q = int'($signed(cleaned[27:16])) - (int'($signed(comp_words[index][27:16])) - echo_q);
+    echo_energy += real'(echo_i * echo_i + echo_q * echo_q);
+    residual_energy += real'(residual_i * residual_i + residual_q * residual_q);
+    depth_samples++;
+  endfunction
+
+  // Check the cancellation depth against the case's minimum
+  task automatic depth_check();
+    real   depth;
+    string problem;
+    problem = "";
+    if (!depth_expected)
+      problem = "the case gives no minimum depth";
+    else if (depth_samples != sample_total - depth_first)
+      problem = $sformatf("depth taken over %0d samples, expected %0d", depth_samples, sample_total - depth_first);
+    else if (echo_energy == 0.0)
+      problem = "no echo in the depth span";
+    else begin
+      depth = 10.0 * $log10(echo_energy / (residual_energy > 1.0 ? residual_energy : 1.0));
+      $display("%s: residual echo %0.2f dB below the echo over samples %0d to %0d, at least %0.1f dB required",
+               test_name, depth, depth_first, sample_total - 1, depth_minimum);
+      if (depth < depth_minimum)
+        problem = $sformatf("cancellation depth %0.2f dB is short of %0.1f dB", depth, depth_minimum);
+    end
+    if (problem != "") begin
+      fail(problem);
+
+      // Wait here, because the caller would print the pass line before the finish takes effect
+      @(posedge core_clk);
+    end
   endtask
 
   // Print the throughput and latency figures
@@ -1629,6 +1692,14 @@ module shamal_pcc_tb;
         power_up(1'b0);
         play_until_done();
         end_checks(0, -1);
+      end
+      "depth", "depth_mu0": begin
+        junk_bits = 1'b1;
+        set_timing(128, 31, 0, 0, 0, 0);
+        power_up(1'b0);
+        play_until_done();
+        end_checks(0, -1);
+        depth_check();
       end
       "power_steps", "interp", "unwritten", "sets": begin
         junk_bits = 1'b1;
