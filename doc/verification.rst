@@ -195,6 +195,19 @@ accept of reference ``m`` and the offer of composite ``m``.
        cleaned sample 700, after which the case is played again
      - the banks, histories and window cleared after a core reset
      - DR-15
+   * - ``depth``
+     - 24,576 samples of the transponder echo of *Shamal-PCC
+       specification*, section Cancellation depth and convergence, with
+       ``MU`` 0x3333 and then 0x1000 from sample 12,288, lead 128 to 159.
+       ``tests/bench/run_depth.py`` builds the bench and runs it on the
+       RTL in about 20 s. The run is not in the sign-off command's list,
+       because on a netlist it would take about ten times as long, far
+       past that command's limit of 40 s per run.
+     - the residual echo over the last 4,096 samples at least 46.0 dB below
+       the echo, taken from the cleaned samples, the composite and the
+       case's ``echo.mem``. The script also runs ``depth_mu0``, the same
+       echo with ``MU`` 0, which must fail that check.
+     -
 
 The runs ``unwritten`` and ``zeroing`` show their findings only on a
 netlist that starts from random SRAM contents.
