@@ -15,6 +15,8 @@ ci-tests:
 	@echo "ci: unit benches"
 	python3 tests/unit/run_unit.py lane --build $(CI_OUT)/unit
 	python3 tests/unit/run_unit.py canceller --build $(CI_OUT)/unit
+	@echo "ci: cancellation depth on the RTL"
+	python3 tests/bench/run_depth.py --build $(CI_OUT)/depth
 
 # Lock, design, bench, mutants and coverage by the sign-off command
 ci-function:

@@ -33,7 +33,9 @@ repair buffers to the units that it joins. Two patterns carry most of it.
 Attempts
 --------
 
-Each was judged at global routing, on a copy of the flow at four threads, from the floorplan on.
+Each was judged at global routing, from the floorplan on: the first in the checkout on run 18's flow,
+the other two on copies of run 19's flow at four threads. Setup at ss after the repair on the global
+routes was +0.12 ns in the reference, and -1.76 and -3.17 ns in attempts 2 and 3.
 
 .. list-table::
    :header-rows: 1

@@ -17,3 +17,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 15_signed_layout_first,2026-12-24,9c84c93,final GDS (sign-off run),0.21,0.00,0.10,4201,0,3680080,56
 16_clock_trunk,2026-12-24,f403ff6,final (extracted),0.22,0.00,0.10,4615,0,3692159,56
 17_npc_padding,2026-12-24,db4ad86,final GDS (sign-off run),0.21,0.00,0.10,3351,0,3692146,55
+18_corrected_extraction,2026-12-24,f73a435,final (extracted),0.34,0.00,0.10,3961,0,3720508,55
+19_clock_stubs_reroute,2026-12-24,9bbd682,final (sign-off slack and electrical),0.38,0.00,0.13,3961,0,3726119,55
+19a_port_cells_in_channels,2026-12-24,f73a435+,global route (failed),,,,32542,,,
+19b_channels_80um,2026-12-24,9bbd682+,global route,-1.76,,0.09,5830,,,
+19c_lane_reach_200,2026-12-24,9bbd682+,global route,-3.17,,0.08,6682,,,
