@@ -133,11 +133,19 @@ $(STAGES)/6_final.gds: $(STAMPS)/gds
 	tail -2 $(STAGES)/6_gds.log
 
 # Hand-off views from the routed and filled layout
-# 6_final.v and 6_final.spef are written with 6_final.def, and flow/views.tcl checks that all four inputs exist.
+# The timing views read the sign-off run's extraction, so make signoff comes first, and flow/views.tcl stops
+# where that run judged another 6_final.def.
 views: $(STAGES)/views/shamal_pcc.lef
-$(STAGES)/views/shamal_pcc.lef: $(STAGES)/6_final.def $(STAGES)/6_final.gds flow/views.tcl flow/scripts/views_lef.py \
-  flow/settings.tcl $(SDC_ALL) $(PLATFORM)/rules.json
-	FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_VIEWS=$(STAGES)/views openroad -exit -no_init flow/views.tcl
+$(STAGES)/views/shamal_pcc.lef: $(STAGES)/6_final.def $(STAGES)/6_final.gds $(SIGNOFF_OUT)/report.json flow/views.tcl \
+  flow/scripts/views_lef.py flow/scripts/views_lib.py flow/settings.tcl $(SDC_ALL) $(PLATFORM)/rules.json
+	FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SIGNOFF=$(SIGNOFF_OUT) FLOW_VIEWS=$(STAGES)/views \
+	  openroad -exit -no_init flow/views.tcl
+
+# Views read back against the layout and the sign-off run
+.PHONY: check-views
+check-views: $(STAGES)/views/shamal_pcc.lef
+	openroad -python -exit flow/scripts/check_views.py --views $(STAGES)/views --def $(STAGES)/6_final.def \
+	  --gds $(STAGES)/6_final.gds --signoff $(SIGNOFF_OUT) --platform $(PLATFORM)
 
 # Layout picture
 image: runs/layout.png

@@ -88,6 +88,16 @@ def layout_met4(gds_path, top_name, die):
     return region
 
 
+def sram_outlines(block):
+    """Return the placed outlines of the macros as a merged region in database units."""
+    region = kdb.Region()
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            region.insert(kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return region.merged()
+
+
 def windows(keep, centres, die):
     region = kdb.Region()
     for centre in centres:
@@ -183,6 +193,13 @@ def write(platform, def_path, gds_path, lef_path):
     log(f"{len(closed_tracks)} of them have met4 of the layout within the keep-out somewhere, "
         f"and stay obstructed there: {closed.count()} pieces")
 
+    # Obstruct met4 over the SRAM outlines whole
+    # The kit's SRAM layouts draw met4 on most reserved tracks inside their outlines (design review finding
+    # DR-18), so a chip net could not follow any track across them.
+    srams = sram_outlines(block)
+    outside = closed - srams
+    log(f"{len(srams)} SRAM outlines obstructed on met4; {outside.count()} pieces of met4 on reserved tracks lie outside them")
+
     # Collect pins
     signal_pins = []
     supply_pins = []
@@ -213,7 +230,7 @@ def write(platform, def_path, gds_path, lef_path):
     for layer_name in PIN_CUT_LAYERS:
         vertical = tech.getDB().getTech().findLayer(layer_name).getDirection() == "VERTICAL"
         obstructions.append((layer_name, rectangles(die_region - cut_regions[layer_name], vertical)))
-    obstructions.append(("met4", rectangles((die_region - open_bands) + closed, True)))
+    obstructions.append(("met4", rectangles((die_region - open_bands) + closed + srams, True)))
 
     # Sum the antenna areas behind each signal pin, so that the chip's antenna check sees them
     areas = antenna_areas(platform)
@@ -350,6 +367,7 @@ def check(platform, block, met4, lef_path):
 
     # Check the reserved tracks on met4
     layer, keep, half_width, centres = reserved_tracks(platform, die)
+    srams = sram_outlines(block)
     if layer not in covered:
         fail(f"no obstruction on {layer}")
     covering = 0
@@ -362,19 +380,20 @@ def check(platform, block, met4, lef_path):
             open_tracks += 1
             continue
         covering += 1
-        # An obstruction on a track stands only where the layout has met4 within the keep-out
+        # An obstruction on a track stands only over an SRAM or where the layout has met4 within the keep-out
         band = kdb.Region(kdb.Box(centre - keep, die.yMin(), centre + keep, die.yMax()))
-        cause = (met4 & band).extents()
+        cause = (met4 & band).extents() + srams
         for piece in (on_track - cause.sized(0, 1)).each():
             unexplained.append(f"obstruction {piece.bbox()} on the track at x {um(centre)} with no met4 of the layout beside it")
     log(f"{open_tracks} of {len(centres)} reserved tracks are open over the whole height, "
-        f"{covering} are obstructed where the layout has met4 within the keep-out")
+        f"{covering} are obstructed over an SRAM or where the layout has met4 within the keep-out")
     faults += unexplained
     for line in faults[:LISTED]:
         log(line)
     if faults:
         fail(f"{len(faults)} faults in {lef_path}")
-    log(f"PASS: {lef_path} matches the layout, and no obstruction covers a reserved track where the layout leaves it free")
+    log(f"PASS: {lef_path} matches the layout, and no obstruction covers a reserved track outside the SRAMs "
+        f"where the layout leaves it free")
 
 
 def main():
