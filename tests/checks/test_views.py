@@ -190,3 +190,25 @@ def test_liberty_slow_clock_to_output(platform, liberty_views, tmp_path):
 def test_liberty_missing_early_view(platform, liberty_views, tmp_path):
     os.remove(os.path.join(liberty_views, f"shamal_pcc_{CORNER}_early.lib"))
     expect_fail(liberty_arguments(platform, liberty_views, tmp_path), ["not found"])
+
+
+# Judged layout
+
+@pytest.mark.parametrize("matching", [True, False])
+def test_judged_layout(platform, tmp_path, matching):
+    import hashlib
+    case = rule_cases.make_case(str(tmp_path / "case.def"))
+    with open(case, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    signoff = tmp_path / "signoff"
+    signoff.mkdir()
+    (signoff / "report.json").write_text(
+        '{"inputs": {"build/shamal_pcc/6_final.def": "%s"}}' % (digest if matching else "0" * 64))
+    views = tmp_path / "views"
+    views.mkdir()
+    arguments = ["--views", str(views), "--def", case, "--signoff", str(signoff), "--only", "judged",
+                 "--work", str(tmp_path / "work")]
+    if matching:
+        expect_pass(arguments)
+    else:
+        expect_fail(arguments, ["not the layout that the sign-off judged"])
