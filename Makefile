@@ -28,7 +28,7 @@ LAYOUT_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SDC=$(SDC) FL
 .PHONY: all platform synth equiv equiv-routed floorplan place cts route eco finish gds views image early check-floorplan check-place \
   signoff check-rules check-clocks check-utilization check-scan check-reset clean FORCE
 
-all: gds views equiv equiv-routed check-floorplan check-place early
+all: gds equiv equiv-routed check-floorplan check-place early
 
 # Content stamps
 $(STAMPS)/platform: FORCE
