@@ -1560,6 +1560,88 @@ module shamal_pcc_tb;
     $display("%s: coefficient accesses cut by a core reset during the clearing get SLVERR", test_name);
   endtask
 
+  // Cut a coefficient read in each lane by a core reset in each core cycle around it
+  // Every lane's bank is served alike, so the outcome at an offset must not depend on the lane: a lane
+  // that still answers after core_rst_n falls turns one SLVERR into OKAY.
+  task automatic lane_cut_tests();
+    localparam int FIRST_OFFSET = 2;
+    localparam int CUT_OFFSETS = 10;
+    localparam int OUTCOME_AFTER = 0;
+    localparam int OUTCOME_CUT = 1;
+    localparam int OUTCOME_ANSWERED = 2;
+    int          outcome [0:7][0:CUT_OFFSETS-1];
+    int          word;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    bit          accepted_before;
+    realtime     assert_time;
+    string       pattern;
+    for (int lane = 0; lane < 8; lane++) begin
+      word = (lane << 8) | (2 << 6) | (1 << 5) | 7;
+      for (int offset = 0; offset < CUT_OFFSETS; offset++) begin
+        value = {8'hC5, 8'(lane), 8'(offset), 8'h3A};
+
+        // Write the word after the clearing, then read it with the reset at the offset
+        reg_write(ADDR_COEF + 16'(word * 4), value);
+        @(posedge axil_clk);
+        fork
+          master.read(ADDR_COEF + 16'(word * 4), data, response, done);
+          begin
+            @(posedge axil_clk);
+            repeat (FIRST_OFFSET + offset) @(posedge core_clk);
+            #(quarter_ns);
+            assert_time = $realtime;
+            reset_assert(KIND_CORE);
+            reset_release(KIND_CORE, 8, 0);
+          end
+        join
+        accepted_before = master.read_accepted && master.read_accept_time < assert_time;
+
+        // Classify the outcome and check the data that goes with it
+        if (!done)
+          fail($sformatf("coefficient read of lane %0d lost across a core reset at offset %0d", lane,
+                         FIRST_OFFSET + offset));
+        if (!accepted_before) begin
+          outcome[lane][offset] = OUTCOME_AFTER;
+          if (response != OKAY || data !== 32'h0)
+            fail($sformatf("coefficient read of lane %0d accepted after a core reset at offset %0d gave response %0d data %08h, expected OKAY and 0",
+                           lane, FIRST_OFFSET + offset, response, data));
+        end else if (response == SLVERR) begin
+          outcome[lane][offset] = OUTCOME_CUT;
+          if (data !== 32'h0)
+            fail($sformatf("coefficient read of lane %0d cut by a core reset at offset %0d gave SLVERR with data %08h",
+                           lane, FIRST_OFFSET + offset, data));
+        end else begin
+          outcome[lane][offset] = OUTCOME_ANSWERED;
+          if (response != OKAY || data !== value)
+            fail($sformatf("coefficient read of lane %0d answered before a core reset at offset %0d gave response %0d data %08h, expected OKAY and %08h",
+                           lane, FIRST_OFFSET + offset, response, data, value));
+        end
+      end
+
+      // Compare the lane's outcomes with lane 0's
+      pattern = "";
+      for (int offset = 0; offset < CUT_OFFSETS; offset++)
+        pattern = {pattern, $sformatf("%0d", outcome[lane][offset])};
+      $display("%s: coefficient read of lane %0d cut by a core reset at offsets %0d to %0d: %s", test_name, lane,
+               FIRST_OFFSET, FIRST_OFFSET + CUT_OFFSETS - 1, pattern);
+      for (int offset = 0; offset < CUT_OFFSETS; offset++)
+        if (outcome[lane][offset] != outcome[0][offset])
+          fail($sformatf("coefficient read cut by a core reset at offset %0d: lane %0d gives outcome %0d, lane 0 gives %0d (0 accepted after, 1 SLVERR, 2 answered)",
+                         FIRST_OFFSET + offset, lane, outcome[lane][offset], outcome[0][offset]));
+    end
+
+    // Expect the sweep to pass through every outcome in order
+    for (int offset = 1; offset < CUT_OFFSETS; offset++)
+      if (outcome[0][offset] < outcome[0][offset - 1])
+        fail($sformatf("coefficient read outcomes go back from %0d to %0d at offset %0d", outcome[0][offset - 1],
+                       outcome[0][offset], FIRST_OFFSET + offset));
+    if (outcome[0][0] != OUTCOME_AFTER || outcome[0][CUT_OFFSETS - 1] != OUTCOME_ANSWERED)
+      fail("the coefficient read sweep does not reach from an accept after the reset to an answered read");
+  endtask
+
   // Hold an offered response through a reset with BREADY or RREADY low
   task automatic response_hold_tests();
     int          kinds [0:3];
@@ -1718,6 +1800,7 @@ module shamal_pcc_tb;
         accepted_write_tests();
         response_hold_tests();
         clearing_cut_tests();
+        lane_cut_tests();
         poll_enable = 1'b1;
         add_action(80, KIND_AXIL, 8);
         add_action(170, KIND_CORE, 8);
