@@ -66,6 +66,7 @@ module canceller_tb;
   longint cycle = 0;
   int     mode = 0;
   logic   bad_round = 1'b0;
+  logic   bad_pointer = 1'b0;
 
   // Expected cleaned component
   function automatic logic [12:0] expected(input logic [11:0] d, input longint s);
@@ -313,6 +314,7 @@ module canceller_tb;
   // Stimulus
   initial begin
     bad_round = $test$plusargs("bad_round");
+    bad_pointer = $test$plusargs("bad_pointer");
     if ($test$plusargs("trace")) begin
       $dumpfile("canceller_tb.vcd");
       $dumpvars(0, canceller_tb);
@@ -358,6 +360,16 @@ module canceller_tb;
       $display("canceller_tb: FAIL with %0d errors", errors);
     end
     $finish;
+  end
+
+  // Force the queue's read pointer to 3 for one cycle, which the bound queue check must catch
+  initial begin
+    wait (bad_pointer && accepted >= 100);
+    @(negedge clk);
+    $display("canceller_tb: read pointer forced to 3");
+    force u_dut.queue_read = 2'd3;
+    @(negedge clk);
+    release u_dut.queue_read;
   end
 
   // Stop a hung run

@@ -24,6 +24,7 @@ BENCHES = {
         "rtl/pcc_canceller.sv",
         "rtl/pcc_prefix_adder.sv",
         "rtl/pcc_clock_gate.sv",
+        "tb/pcc_tb_queue_check.sv",
         "tests/unit/models/sky130_fd_sc_hd__sdlclkp_2.sv",
     ],
 }
@@ -31,7 +32,7 @@ BENCHES = {
 # Runs that must fail, with the message that shows the check caught the fault
 NEGATIVE = {
     "lane": [("+bad_delta", "delta for tap")],
-    "canceller": [("+bad_round", "cleaned sample")],
+    "canceller": [("+bad_round", "cleaned sample"), ("+bad_pointer", "estimate queue pointer at 3")],
 }
 
 
