@@ -200,7 +200,8 @@ def prove(name, args):
     steps = [
         "read_json enables.json", "hierarchy -top proof", "chformal -lower", "setundef -zero -init", "async2sync",
         "setundef -undriven -anyseq", "setundef -anyseq", "opt_clean", "techmap", "opt -fast", "dffunmap",
-        "simplemap", "aigmap", "opt_clean", "setundef -zero -init", "stat", "write_aiger -zinit -map proof.aim proof.aig",
+        "simplemap", "aigmap", "opt_clean", "setundef -zero -init", "stat",
+        "write_aiger -zinit -map proof.aim proof.aig",
     ]
     (work / "aiger.ys").write_text("\n".join(steps) + "\n")
     run(["yosys", "-q", "-l", "aiger.log", "aiger.ys"], work / "aiger.log", work)
@@ -223,7 +224,7 @@ def prove(name, args):
             print("prove_mutant: " + re.sub(r"\x1b\[[0-9;]*m", "", line).strip(), flush=True)
     if "Networks are equivalent" in text:
         outcome = "equal"
-    elif "NOT EQUIVALENT" in text or re.search(r"Output \d+ of miter .* was asserted in frame", text):
+    elif re.search(r"not equivalent|Output \d+ of miter .* was asserted in frame", text, re.IGNORECASE):
         outcome = "differs"
     else:
         outcome = "undecided"
