@@ -12,7 +12,8 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CLOCK_GATE = ROOT / "tests" / "unit" / "models" / "sky130_fd_sc_hd__sdlclkp_2.sv"
-KIT_SRAM = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref" / "sky130_sram_macros" / "verilog"
+KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref"
+KIT_SRAM = KIT / "sky130_sram_macros" / "verilog"
 MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
 
 # Checks that look inside the RTL, which the bench of design.json may not do
@@ -58,7 +59,8 @@ def main():
 
     # Build the bench of design.json with the inside checks
     sources = [str(CLOCK_GATE)] + [str(models / f"{macro}.v") for macro in MACROS] + [str(path) for path in rtl]
-    sources += [str(ROOT / name) for name in design["bench"]["files"][:-1] + INSIDE_CHECKS + design["bench"]["files"][-1:]]
+    bench = design["bench"]["files"]
+    sources += [str(ROOT / name) for name in bench[:-1] + INSIDE_CHECKS + bench[-1:]]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-j", "2", "--x-initial", "unique", "--x-assign", "unique", "--top-module", design["bench"]["top"],
                "-Mdir", str(work / "obj"), "-o", "bench"] + sources
@@ -89,7 +91,10 @@ def main():
     # Judge the runs
     if args.expect_fail:
         caught = any(args.expect_fail in line for _, faults in failures for line in faults)
-        print(f"run_bench: {'the runs fail as they must' if caught else 'FAIL: no run failed with ' + repr(args.expect_fail)}")
+        if caught:
+            print("run_bench: the runs fail as they must")
+        else:
+            print(f"run_bench: FAIL, no run failed with {args.expect_fail!r}")
         return 0 if caught else 1
     print(f"run_bench: {len(failures)} run(s) failed")
     return 1 if failures else 0
