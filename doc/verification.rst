@@ -298,6 +298,33 @@ Flow checks
      - a shift simulation through every scan chain of the netlist
      -
 
+Mutants and proofs
+------------------
+
+The sign-off command's mutant check catches 29 of 30 mutants over all
+modules and 19 of 20 in control logic (run record *Mutant closure*). Its
+two survivors, 7 (the canceller's spacing counter without reset) and 105
+(engine 1's read pointer moved on the inverted condition), change no
+output of the units that hold them. ``python3 tests/mutants/prove_mutant.py``
+shows this by comparing a copy of the RTL with each mutant's patch from
+``tests/cases/mutants/`` against the RTL, in an environment of the
+reset synchroniser, the reset copies and the sequencer, for every input
+from an all-zero start. Mutant 105 is proved in the ``func`` mode, with
+``scan_mode`` and ``scan_en`` at 0. Two further cases must be found to
+differ, and the script fails unless every case ends as it expects. The
+``resets`` run catches mutant 13 (lane 5's reset copy without its clear)
+with a coefficient read cut by a core reset in each lane, which every
+lane must end alike.
+
+The canceller's queue pointers never reach 3, which the equivalence check
+of the synthesized netlist relies on. ``tests/formal/queue_bound.sby``
+proves it from a reset for every input. The check
+``tb/pcc_tb_queue_check.sv`` asserts it in every run of
+``python3 tests/run_bench.py``, which builds the top-level bench with it,
+and in the canceller's unit bench. The bench that ``design.json`` lists
+cannot carry it, because the sign-off command refuses a bench that looks
+inside the design.
+
 What is not covered
 -------------------
 
@@ -305,8 +332,7 @@ The following is not yet checked by any run or script of the repository:
 
 * a reset shorter than its minimum length in the top-level bench (the AXI
   unit bench alone tries resets of 1 to 3 ``axil_clk`` cycles), and a
-  reset with a stopped clock, under which mutant 13 (lane 5's reset copy
-  without its clear) would show;
+  reset with a stopped clock, which the specification does not allow;
 * ``NUM_LANES`` other than 8;
 * late samples other than the single one of the ``axi`` run;
 * the engine, updater, fine delay and AXI unit benches in continuous

@@ -53,3 +53,6 @@ least 8 core_clk cycles of reset with the clock running, so the lane is
 cleared long before the release, and it leaves reset on the same edge as
 the other units. No port value differs, by this reasoning. No formal proof
 and no test with a stopped clock was run on it.
+
+The run record *Mutant closure* answers all three survivors: 13 with a bench
+check, 7 and 105 with proof runs.
