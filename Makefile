@@ -26,7 +26,7 @@ LAYOUT_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SDC=$(SDC) FL
   FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) FLOW_ECO_HOOK=$(ECO_HOOK)
 
 .PHONY: all platform synth equiv equiv-routed floorplan place cts route eco finish gds views image early check-floorplan check-place \
-  signoff check-rules check-clocks check-utilization check-scan check-reset clean FORCE
+  signoff check-rules check-clocks check-utilization check-scan check-reset mutant-proofs clean FORCE
 
 all: gds equiv equiv-routed check-floorplan check-place early
 
@@ -189,6 +189,10 @@ check-place: $(STAGES)/3_place.odb
 
 early: $(STAGES)/3_place.odb
 	signoff run signoff/shamal_pcc.toml --early $(STAGES)/3_place.def --out build/signoff/shamal_pcc.early
+
+# Proof runs of the mutants that no bench run can catch, against the frozen RTL
+mutant-proofs:
+	python3 tests/mutants/prove_mutant.py
 
 clean:
 	rm -rf $(FLOW) $(STAGES)
