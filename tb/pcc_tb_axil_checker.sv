@@ -111,7 +111,8 @@ module pcc_tb_axil_checker #(
 
   task automatic fail(input string message);
     $display("BENCH FAIL AXI4-Lite port: %s (time %0t)", message, $realtime);
-    $finish;
+    // Stop here with a failing exit status: $finish would let the caller run on
+    $fatal(1, "bench stopped at its first failure");
   endtask
 
   // Mark requests that a core reset cuts short

@@ -86,7 +86,8 @@ module pcc_tb_axil_master (
   task automatic timeout_fail(input string what, input logic [15:0] address);
     $display("BENCH FAIL AXI4-Lite %s at address 0x%04h timed out after %0d axil_clk cycles (time %0t)",
              what, address, TIMEOUT_CYCLES, $realtime);
-    $finish;
+    // Stop here with a failing exit status: $finish would let the caller run on
+    $fatal(1, "bench stopped at its first failure");
   endtask
 
   // Sample at the edge, then drive a little after it; a task's assignments act at once, so driving on the edge

@@ -32,7 +32,8 @@ module pcc_tb_stream_checker #(
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s (time %0t)", NAME, message, $realtime);
-    $finish;
+    // Stop here with a failing exit status: $finish would let the caller run on
+    $fatal(1, "bench stopped at its first failure");
   endtask
 
   always @(posedge clk) begin

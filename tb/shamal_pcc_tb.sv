@@ -283,7 +283,8 @@ module shamal_pcc_tb;
   task automatic fail(input string message);
     $display("BENCH FAIL %s (test %s, pass %0d, core cycle %0d, time %0t)", message, test_name, pass_number, cycle,
              $realtime);
-    $finish;
+    // Stop here with a failing exit status: $finish would let the caller run on
+    $fatal(1, "bench stopped at its first failure");
   endtask
 
   // Draw pseudo-random numbers from the seed
