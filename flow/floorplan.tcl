@@ -282,8 +282,9 @@ set half_width [expr {round($reserved_width * $dbu / 2)}]
 set reserved_count 0
 for {set x $reserved_offset} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $reserved_pitch}]} {
   set center [expr {round($x * $dbu)}]
-  odb::dbObstruction_create $block $reserved_layer_object [expr {$center - $half_width}] [$die yMin] \
-    [expr {$center + $half_width}] [$die yMax]
+  # A track on the die's edge keeps only its half inside the die
+  odb::dbObstruction_create $block $reserved_layer_object [expr {max($center - $half_width, [$die xMin])}] [$die yMin] \
+    [expr {min($center + $half_width, [$die xMax])}] [$die yMax]
   incr reserved_count
 }
 puts "floorplan: $reserved_count met4 tracks reserved"
