@@ -102,7 +102,7 @@ accept of reference ``m`` and the offer of composite ``m``.
      - Checks in particular
      - Findings
    * - ``workload``
-     - 4,096 samples of a Gaussian reference, delay 37.5 written before
+     - 2,048 samples of a Gaussian reference, delay 37.5 written before
        traffic, adaptation on, an echo of four taps under a wanted signal
        and noise, lead 128, no stalls
      - the sustained rate and the latency, printed as
