@@ -11,10 +11,10 @@ over it. The ports and registers are described in *Shamal-PCC interface*,
 and the floorplan, clock trunk and power grid in *Shamal-PCC
 specification*, section Floorplan.
 
-Every measured figure stands in one table, whose caption names the layout
-run that gave it. The run records and the run table are in ``runs/``. The
-figures of run 17 come from a layout that is not signed off yet, and the
-README gives its status.
+Every measured figure names the layout run that gave it, in the caption
+of its table or in its sentence. The run records and the run table are in ``runs/``. The
+figures of run 20 come from the layout whose whole sign-off run ended in
+SIGNOFF PASS, and the README gives the block's status.
 
 Outline
 -------
@@ -84,14 +84,16 @@ on-chip variation.
 The specification's limits are an insertion delay of at most 4.0 ns and a
 skew of at most 0.6 ns. The table gives the measured trees. The earliest
 and latest arrival are counted from the clock pin over every sink of the
-group, and the skew is the spread of the arrivals over those sinks. They
+group, with the on-chip variation applied, and the skew is the larger of
+the spreads of the early and of the late arrivals over those sinks. They
 were measured by the project's clock report on the sign-off extraction at
-each corner, and are the same in both modes. The mean arrival is the
+each corner, and are the same in both modes. The SRAM clock pins are timed
+with the kit's typical SRAM view at every corner. The mean arrival is the
 sign-off run's figure, from which every port budget counts, and the last
 column gives how far the clock arrival at any register on a port path lies
 from that mean in the functional mode.
 
-.. list-table:: Clock trees of run 17
+.. list-table:: Clock trees of run 20
    :header-rows: 1
 
    * - Corner
@@ -105,75 +107,75 @@ from that mean in the functional mode.
    * - ss_100C_1v60
      - ``core_clk``, all
      - 25,144
-     - 2.909
+     - 2.985
+     - 3.722
+     - 0.422
+     - 3.343
+     - 0.159
+   * - ss_100C_1v60
+     - ``core_clk``, SRAM clock pins
+     - 22
+     - 2.985
+     - 3.693
+     - 0.393
+     -
+     -
+   * - ss_100C_1v60
+     - ``axil_clk``, all
+     - 101
+     - 3.202
      - 3.741
-     - 0.526
-     - 3.310
-     - 0.146
-   * - ss_100C_1v60
-     - ``core_clk``, SRAM clock pins
-     - 22
-     - 2.969
-     - 3.694
-     - 0.412
-     -
-     -
-   * - ss_100C_1v60
-     - ``axil_clk``, all
-     - 101
-     - 3.005
-     - 3.690
-     - 0.369
-     - 3.279
-     - 0.230
+     - 0.202
+     - 3.499
+     - 0.129
    * - tt_025C_1v80
      - ``core_clk``, all
      - 25,144
-     - 1.634
-     - 2.092
-     - 0.286
-     - 1.872
-     - 0.097
+     - 1.671
+     - 2.095
+     - 0.247
+     - 1.889
+     - 0.075
    * - tt_025C_1v80
      - ``core_clk``, SRAM clock pins
      - 22
-     - 1.695
-     - 2.065
-     - 0.192
+     - 1.687
+     - 2.081
+     - 0.217
      -
      -
    * - tt_025C_1v80
      - ``axil_clk``, all
      - 101
-     - 1.633
-     - 2.067
-     - 0.262
-     - 1.793
-     - 0.160
+     - 1.760
+     - 2.110
+     - 0.165
+     - 1.929
+     - 0.077
    * - ff_n40C_1v95
      - ``core_clk``, all
      - 25,144
-     - 1.088
-     - 1.389
-     - 0.186
-     - 1.256
-     - 0.074
+     - 1.111
+     - 1.403
+     - 0.175
+     - 1.266
+     - 0.055
    * - ff_n40C_1v95
      - ``core_clk``, SRAM clock pins
      - 22
-     - 1.136
-     - 1.365
+     - 1.132
+     - 1.386
+     - 0.135
+     -
+     -
+   * - ff_n40C_1v95
+     - ``axil_clk``, all
+     - 101
+     - 1.153
+     - 1.383
      - 0.109
-     -
-     -
-   * - ff_n40C_1v95
-     - ``axil_clk``, all
-     - 101
-     - 1.057
-     - 1.333
-     - 0.164
-     - 1.162
-     - 0.095
+     - 1.262
+     - 0.053
 
 Resets
 ------
@@ -320,7 +322,7 @@ In the functional mode you hold ``scan_mode`` and ``scan_en`` at 0. Each
 ``scan_out`` is gated by ``scan_mode``, so it is 0 whenever ``scan_mode``
 is 0.
 
-.. list-table:: Scan chains of run 17
+.. list-table:: Scan chains of run 20
    :header-rows: 1
 
    * - Chains
@@ -333,9 +335,9 @@ is 0.
      - 3,151
      - one, through the lockup latch
 
-The project's scan shift check ran the routed netlist of run 17 in this
-way and compared every chain's output with its input, delayed by the
-chain's length, with no bit wrong or unknown. A capture cycle was not
+The project's scan shift check ran the routed netlist of run 20 in this
+way. At each chain's output it compared 161 bits (163 at chain 7) with the
+bits applied one chain length earlier, and found none wrong or unknown. A capture cycle was not
 simulated, no capture mode is constrained, and no test patterns have been
 generated for the block. The hand-off views contain no scan chain
 description. The flow's chain file, ``scan_chains.txt`` beside the final
@@ -382,7 +384,7 @@ and the cells' current from the workload's activity. That limit is shared
 between the levels. Your grid's drop from the chip's supply to the block's
 straps adds to the block's own, so keep the sum within the chip's share.
 
-.. list-table:: Supply pins, power and static IR drop of run 17
+.. list-table:: Supply pins, power and static IR drop of run 20
    :header-rows: 1
 
    * - Rail
@@ -391,17 +393,19 @@ straps adds to the block's own, so keep the sum within the chip's share.
      - Share of the supply
    * - ``VDD``
      - 221
-     - 0.567 mV
-     - 0.03%
+     - 0.544 mV
+     - 0.030%
    * - ``VSS``
      - 226
-     - 0.767 mV
-     - 0.04%
+     - 0.626 mV
+     - 0.035%
 
-The drop was computed by the sign-off run at the typical corner
+The drop was computed by run 20's sign-off run at the typical corner
 (tt_025C_1v80), with the kit's layer resistances and a total power of
-361 mW from the workload run on the routed netlist, the macros' currents
-included.
+363 mW from the workload run on the routed netlist in the functional mode,
+the macros' currents included. The SRAMs' power is only what the kit's
+typical SRAM views and the specification's macro currents give, so the
+power and the drop are estimates.
 
 Chip wiring over the block
 --------------------------
@@ -432,7 +436,7 @@ block's whole height. To cross the block where the SRAM columns stand, go
 round them or cross on met5 between the straps, as the chip's rules allow.
 The chip's yield rule needs a decision for blocks that contain kit SRAMs.
 
-.. list-table:: Reserved tracks of run 17
+.. list-table:: Reserved tracks of run 20
    :header-rows: 1
 
    * - Item
@@ -440,23 +444,23 @@ The chip's yield rule needs a decision for blocks that contain kit SRAMs.
      - Source
    * - Reserved tracks over the block
      - 835
-     - abstract script on the routed DEF and GDS
+     - rule report, and the abstract script on the routed DEF and GDS
    * - The block's own met4 wires and vias within 0.45 um of a reserved
        track's centre
-     - 0 of 151,306
+     - 0 of 148,497
      - rule report
    * - Tracks blocked by SRAM met4, as placed (R90 and R270)
      - 580
-     - abstract script on the routed DEF and GDS
+     - rule report, and the abstract script on the routed DEF and GDS
    * - Tracks free over the block's whole height
      - 255
-     - abstract script on the routed DEF and GDS
+     - rule report, and the abstract script on the routed DEF and GDS
 
-The free tracks lie in five bands, which were found from the macro
-positions in run 17's routed DEF with the band of 0.45 um. Their count
-equals the abstract script's.
+The free tracks lie in five bands, which were found from the SRAM
+positions in run 20's routed DEF with the band of 0.45 um. Their count
+equals the rule report's and the abstract script's.
 
-.. list-table:: Bands of free reserved tracks, run 17
+.. list-table:: Bands of free reserved tracks, run 20
    :header-rows: 1
 
    * - Band
@@ -479,9 +483,15 @@ equals the abstract script's.
      - 117
 
 The macros stand in R90 and R270 because in R0 or MX their met4 pins
-would cover reserved tracks (design review finding DR-8). Whether another
-orientation of the kit's SRAMs would also free the tracks over their
-outlines has not been counted yet.
+would cover reserved tracks (design review finding DR-8). No orientation
+or x position of the kit's SRAMs frees the tracks over their outlines.
+Turned a quarter, each macro's own met4 blocks every reserved track
+through its outline at each of the 736 x positions on the 5 nm grid
+within one track pitch. Unturned, the kit's layout would leave at most 54
+tracks free over a 256x32 macro and 73 over a 512x32 macro, but at least
+28 and 26 of its signal pins would then stand on a reserved track at every
+position. These counts come from ``flow/scripts/sram_tracks.py`` on the
+macros' abstracts and the kit's SRAM layouts.
 
 The other two yield rules act inside the block. Clock nets above the leaf
 level are routed on met3 and met4 only, and every cell with five or more
@@ -492,12 +502,15 @@ Views
 -----
 
 Run ``make views`` to build the hand-off views from the routed and filled
-layout. The target reads the flow's final DEF, netlist, SPEF and GDS and
-writes the views to ``build/shamal_pcc/views/``. Each timing view and each
-mode is written in an OpenROAD session of its own, because a session with
-several corners loaded gives the fast view the slow delays. The folder is
-moved into place only when every step has passed, and ``views/work/``
-keeps the log of each step.
+layout, after ``make signoff``. The timing views and the SPEF read the
+sign-off run's extraction, so the target stops if that run judged another
+final DEF than the one in the build folder. It writes the views to
+``build/shamal_pcc/views/``. Each corner and each mode is written in
+OpenROAD sessions of its own, because a session with several corners
+loaded gives the fast view the slow delays. The folder is moved into place
+only when every step has passed, and ``views/work/`` keeps the log of each
+step. Run ``make check-views`` to read the views back against the layout
+and the sign-off run (see `Checks of the views`_).
 
 .. list-table::
    :header-rows: 1
@@ -508,11 +521,11 @@ keeps the log of each step.
        its supplies
      - the abstract (LEF)
    * - Time the chip with the block as one cell
-     - the timing models, slow for setup and fast for hold, with the
-       functional constraints
+     - the timing models of each corner, the late view for setup and the
+       early view for hold, with the functional constraints
    * - Time the block flat inside the chip, or check the models
-     - the netlist without supplies, the SPEF and the constraints of the
-       mode
+     - the netlist without supplies, the SPEF of the corner and the
+       constraints of the mode
    * - Time the scan shift mode
      - the shift constraints with the netlist and SPEF, since the models
        describe the functional mode only
@@ -538,18 +551,20 @@ keeps the log of each step.
      - the abstract with size, pins, supply pins and obstructions
      - ``flow/scripts/views_lef.py``, from the final DEF and GDS
    * - Liberty
-     - ``shamal_pcc_ss_100C_1v60.lib``, ``shamal_pcc_ff_n40C_1v95.lib``
-     - timing models at the slow and the fast corner
-     - OpenSTA's ``write_timing_model``
+     - ``shamal_pcc_CORNER.lib`` and ``shamal_pcc_CORNER_early.lib`` for
+       ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - late and early timing models of each corner
+     - ``flow/views.tcl`` and ``flow/scripts/views_lib.py``, from the
+       final DEF and the sign-off extraction
    * - Netlist
      - ``shamal_pcc.v``, ``shamal_pcc_power.v``
      - the routed netlist with scan, without and with supply connections
-     - a copy of the flow's final netlist, and ``write_verilog
-       -include_pwr_gnd`` from the final DEF
+     - ``write_verilog`` and ``write_verilog -include_pwr_gnd`` from the
+       final DEF
    * - SPEF
-     - ``shamal_pcc.spef``
+     - ``shamal_pcc_CORNER.spef`` for each of the three corners
      - parasitics of the routed wires
-     - a copy of the flow's final extraction
+     - copies of the sign-off run's extraction
    * - SDC
      - ``shamal_pcc_func.sdc``, ``shamal_pcc_shift.sdc``
      - constraints of the functional and the scan shift mode
@@ -578,17 +593,19 @@ follows:
        around it
    * - met4
      - the whole block, except the band 0.45 um either side of each
-       reserved track's centre
+       reserved track's centre outside the SRAM outlines
    * - met5
      - none, so you can route between the straps
 
-A reserved band stays obstructed wherever the layout's own met4 lies
-inside it. The script finds that met4 in the final GDS, so the abstract
-matches the layout that you stream in and obstructs each reserved track
-over every SRAM that it crosses. The log ``views/work/abstract.log`` gives
-the number of tracks that are open over the block's whole height. The
-abstract allows only a flip about the x axis, because any other turn or
-flip moves the reserved tracks off their x positions.
+The met4 obstruction covers each SRAM outline whole, because the kit's
+SRAM layouts draw met4 across the reserved tracks there (design review
+finding DR-18). A reserved band outside the SRAMs would also stay
+obstructed wherever the layout's own met4 lies inside it. The script finds
+that met4 in the final GDS, and in run 20 it found none outside the SRAM
+outlines. The log ``views/work/abstract.log`` gives the number of tracks
+that are open over the block's whole height. The abstract allows only a
+flip about the x axis, because any other turn or flip moves the reserved
+tracks off their x positions.
 
 Each signal pin carries the antenna areas of the cells on its net inside
 the block. An input gives the gate area of the cells that it drives, and
@@ -598,79 +615,122 @@ and SRAM LEFs, and the block's own wires add no partial metal area.
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timing models are made from the routed netlist and the flow's SPEF,
-with the functional constraints and propagated clocks. The slow model uses
-``sky130_fd_sc_hd__ss_100C_1v60`` and the fast model
-``sky130_fd_sc_hd__ff_n40C_1v95``. Both use the SRAMs' typical view, so
-every arc through an SRAM is an estimate, and both use the same SPEF,
-which is the flow's nominal extraction. The script reads a run-time copy
-of the constraints without the ``set_driving_cell`` lines, because a
-driving cell would add its own delay to every arc of the model. The inputs
-therefore switch ideally, and your own driver adds its delay in the chip's
+The timing models are made from the routed DEF and the sign-off run's
+extraction of each corner, with the functional constraints and propagated
+clocks. The slow models use ``sky130_fd_sc_hd__ss_100C_1v60``, the typical
+models ``sky130_fd_sc_hd__tt_025C_1v80`` and the fast models
+``sky130_fd_sc_hd__ff_n40C_1v95``. Every model uses the SRAMs' typical
+view, because the kit gives no other, so every arc through an SRAM is an
+estimate at every corner. Each model says so in its header.
+
+The script reads a run-time copy of the constraints without the
+``set_driving_cell`` lines, because a driving cell would add its own delay
+to every arc of the model. A first session at each corner measures the
+slew that each input's driving cell gives, and the inputs switch with that
+slew in the models. Your own driver then adds its delay in the chip's
 timing.
 
 Each model holds the clock's insertion delay at both clock ports (as
-minimum and maximum clock tree paths), the setup and hold time of each
-input against its clock, and each output's delay from its clock as a table
-over the load. The models contain the block's own derates, which are 5%
-on-chip variation and a further 10% on the SRAMs, but no clock
-uncertainty. They describe the functional mode only, so ``scan_en``,
-``scan_mode`` and ``scan_out`` have no arcs, and neither have the input
-bits that the logic does not read. The reset ports have only the setup
-arcs of their one-period bound.
+minimum and maximum clock tree paths) and the setup and hold time of each
+input against its clock. Each output's delay from its clock is a table
+over the load from 0.5 fF to 200 fF, with the late arrivals in the late
+view and the early arrivals in the early view. Read the late view with
+``read_liberty -max`` and the early view with ``read_liberty -min``. The
+models contain the block's own derates, which are 5% on-chip variation
+and a further 10% on the SRAMs, but no clock uncertainty. They describe
+the functional mode only, so ``scan_en``, ``scan_mode`` and ``scan_out``
+have no arcs, and neither have the input bits that the logic does not
+read. The reset ports have no arcs either, because the block bounds them
+by a ``set_max_delay`` of one ``core_clk`` period, which the models
+leave out. Bound them in the chip in the same way.
 
 The SDC files are written by ``write_sdc`` after ``set_propagated_clock``,
-in a session that reads the routed netlist and the SPEF at the slow corner.
-Each port delay names the register whose clock arrival is nearest the mean
-at that corner as its reference pin, so the files need no other script.
-They keep the driving cell and load of every port.
+in a session that reads the routed DEF and the sign-off extraction at the
+slow corner. Each port delay names the register whose clock arrival is
+nearest the mean at that corner as its reference pin, so the files need
+no other script. They keep the driving cell and load of every port.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make views`` fails if an input is missing or any step fails. It checks
-the views as follows:
+``make views`` fails if an input is missing or any step fails. While it
+writes the views, it reads the abstract back against the layout, counts
+the ``VPWR`` and ``VGND`` pins of the netlist with supplies, and checks
+that every port, pin and library cell that an SDC file names exists in
+the design. ``make check-views`` then runs
+``flow/scripts/check_views.py``, which compares every view with the
+routed DEF, the GDS and the sign-off run. For the Liberty views it times a
+top that holds the block as one cell against the same ports timed on the
+layout, in a session that must first reproduce the sign-off run's slacks.
+``tests/checks/test_views.py`` shows the check failing on a doctored
+abstract, a doctored clock-to-output arc, a missing early view and a DEF
+that the sign-off run did not judge.
 
-.. list-table::
-   :header-rows: 1
+The views of run 20 were written from its layout by ``flow/views.tcl`` as
+``make views`` runs it, and read back by ``flow/scripts/check_views.py``
+against run 20's DEF, GDS and sign-off run. The table gives what was
+compared and the largest difference. The Liberty figures rest on the
+kit's typical-only SRAM timing, as the models do.
 
-   * - View
-     - Check
-   * - LEF
-     - OpenROAD's LEF reader reads the abstract back. Its size and every
-       pin's name, direction, use, shapes and antenna areas must equal the
-       layout's. li1 and met1 must be covered whole, and met2 and met3 may
-       be open only near the pins. Every met4 obstruction on a reserved
-       track must lie over met4 of the GDS within the band. The check fails
-       on the abstract of ``write_abstract_lef -bloat_occupied_layers``,
-       which covers met4 whole.
-   * - Liberty
-     - Each model's pins and their directions must equal the abstract's
-       signal pins.
-   * - Netlist
-     - The netlist with supplies must connect as many ``VPWR`` pins to
-       ``VDD`` as ``VGND`` pins to ``VSS``.
-   * - SDC
-     - Each file must create both clocks and set port delays, and every
-       port, pin and library cell that it names must exist in the design.
-
-.. list-table:: Views compared with the layout of run 17
+.. list-table:: Views compared with the layout of run 20
    :header-rows: 1
 
    * - View
      - Compared with
      - Result
+   * - All
+     - the sign-off run's record of the DEF that it judged
+     - the SHA-256 of the final DEF is equal
    * - LEF
-     - run 17's routed DEF and GDS, by the abstract script's read-back
-     - passes, 241 of 241 pins and the antenna areas of 219 pins equal to
-       the layout's
-   * - Liberty, SDC, netlists, SPEF, GDS
-     - not yet written from run 17's layout
-     -
+     - the routed DEF, for size, pins and edges
+     - equal to the die, 241 of 241 pins equal in name, direction, use,
+       layer, shapes and edge (largest difference 0 um)
+   * - LEF
+     - the SRAM outlines and the reserved tracks
+     - met4 obstructed over all 11 SRAM outlines (0 um2 open), 835 reserved
+       tracks open outside them (0 closed), 255 open over the whole height
+   * - LEF
+     - met4 of the GDS
+     - 149,276 met4 shapes inside an obstruction or a pin (0 um2 bare)
+   * - LEF
+     - li1 to met3 of the layout
+     - covered except near the pins, largest opening 101.0 um2 on met3
+       around 24.5 um2 of pins
+   * - LEF
+     - the layout's antenna areas, at writing
+     - 219 pins read back with the gate and diffusion areas of the layout
+   * - Liberty, at ss, tt and ff
+     - the same ports timed on the layout with the sign-off extraction
+     - 410 port setup and hold slacks at each corner, largest difference
+       1.3 ps (``s_axil_awvalid`` setup at ss), 0.9 ps at tt and 0.7 ps
+       at ff
+   * - Liberty, at ss, tt and ff
+     - the clock insertion delay on the layout
+     - 4 figures at each corner, largest difference 1.0 ps (``core_clk``
+       at ss, 3.723 ns through the views against 3.722 ns)
+   * - SDC
+     - the sign-off session's constraints at ss
+     - 724 clocks, exceptions, port delays, drivers and loads in each
+       mode, largest difference 0.000001
+   * - Netlists
+     - the routed DEF
+     - 573,956 instances with their masters, and the ports, equal in both
+       netlists, and the supply pins in the netlist with supplies (0
+       differences)
+   * - SPEF
+     - the sign-off run's extraction
+     - equal byte for byte at all three corners
+   * - GDS
+     - the flow's final GDS and the die
+     - an identical copy, 238 masters each with a layout, every mask
+       layer inside the die
 
-The views in the build folder were last written from run 15's layout. The
-target does not check the models' arcs against a flat timing of the block
-inside a chip, and no chip has been routed against the abstract. The
-netlist with supplies is not compared with the layout by LVS. The GDS and
+In run 20's GDS, routing blockage shapes without mask data (layer 71,
+datatype 10) reach 0.15 um past the die's east edge, and the check leaves
+them out. The floorplan script clips them to the die since run 20.
+
+The check does not time the block inside a real chip, and no chip has
+been routed against the abstract. The netlist with supplies is compared
+with the layout's instances and supply pins only, not by LVS. The GDS and
 the SPEF are copies, and sign-off checks the layout and extracts its own
 parasitics at each corner.
