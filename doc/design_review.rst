@@ -85,8 +85,8 @@ Bench runs are named by their ``+test=`` argument (see
        pin-to-pin jumpers between abutting padding buffers. The ECO stage
        routes such clock nets first on cleared tracks and moves a cell
        that rerouting can't clear (runs 18 to 20).
-     - rule report on the routed database (run 20: no fault); the ECO
-       stage's own count in ``5_3_eco.log``
+     - rule report on the routed database (run 20 and the release run
+       21: no fault); the ECO stage's own count in ``5_3_eco.log``
    * - DR-10
      - An empty padding site breaks the nwell spacing rule, so the padding
        rule could not pass on a clean database.
@@ -162,6 +162,7 @@ Bench runs are named by their ``+test=`` argument (see
        met5 or to go round them. The rule report prints the SRAM figure on
        a line of its own as not met. The chip's yield rule needs a
        decision for blocks with kit SRAMs.
-     - abstract check of ``make views`` (run 15), the rule report's SRAM
-       line (run 17), ``flow/scripts/sram_tracks.py`` and the tests
+     - the views' read-back, ``make check-views`` (release run 21), the
+       rule report's SRAM line (runs 17, 20 and 21),
+       ``flow/scripts/sram_tracks.py`` and the tests
        ``test_rule_report_sram`` and ``test_sram_tracks``

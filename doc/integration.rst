@@ -13,8 +13,10 @@ specification*, section Floorplan.
 
 Every measured figure names the layout run that gave it, in the caption
 of its table or in its sentence. The run records and the run table are in ``runs/``. The
-figures of run 20 come from the layout whose whole sign-off run ended in
-SIGNOFF PASS, and the README gives the block's status.
+figures come from release 1.0, the release run (run 21), whose whole
+sign-off run ended in SIGNOFF PASS. Its layout equals run 20's but for one
+blockage shape at the die's east edge, and the README gives the block's
+status.
 
 Outline
 -------
@@ -93,7 +95,7 @@ sign-off run's figure, from which every port budget counts, and the last
 column gives how far the clock arrival at any register on a port path lies
 from that mean in the functional mode.
 
-.. list-table:: Clock trees of run 20
+.. list-table:: Clock trees of the release run
    :header-rows: 1
 
    * - Corner
@@ -322,7 +324,7 @@ In the functional mode you hold ``scan_mode`` and ``scan_en`` at 0. Each
 ``scan_out`` is gated by ``scan_mode``, so it is 0 whenever ``scan_mode``
 is 0.
 
-.. list-table:: Scan chains of run 20
+.. list-table:: Scan chains of the release run
    :header-rows: 1
 
    * - Chains
@@ -335,7 +337,7 @@ is 0.
      - 3,151
      - one, through the lockup latch
 
-The project's scan shift check ran the routed netlist of run 20 in this
+The project's scan shift check ran the routed netlist of the release run in this
 way. At each chain's output it compared 161 bits (163 at chain 7) with the
 bits applied one chain length earlier, and found none wrong or unknown. A capture cycle was not
 simulated, no capture mode is constrained, and no test patterns have been
@@ -384,7 +386,7 @@ and the cells' current from the workload's activity. That limit is shared
 between the levels. Your grid's drop from the chip's supply to the block's
 straps adds to the block's own, so keep the sum within the chip's share.
 
-.. list-table:: Supply pins, power and static IR drop of run 20
+.. list-table:: Supply pins, power and static IR drop of the release run
    :header-rows: 1
 
    * - Rail
@@ -400,7 +402,7 @@ straps adds to the block's own, so keep the sum within the chip's share.
      - 0.626 mV
      - 0.035%
 
-The drop was computed by run 20's sign-off run at the typical corner
+The drop was computed by the release run's sign-off run at the typical corner
 (tt_025C_1v80), with the kit's layer resistances and a total power of
 363 mW from the workload run on the routed netlist in the functional mode,
 the macros' currents included. The SRAMs' power is only what the kit's
@@ -436,7 +438,7 @@ block's whole height. To cross the block where the SRAM columns stand, go
 round them or cross on met5 between the straps, as the chip's rules allow.
 The chip's yield rule needs a decision for blocks that contain kit SRAMs.
 
-.. list-table:: Reserved tracks of run 20
+.. list-table:: Reserved tracks of the release run
    :header-rows: 1
 
    * - Item
@@ -457,10 +459,11 @@ The chip's yield rule needs a decision for blocks that contain kit SRAMs.
      - rule report, and the abstract script on the routed DEF and GDS
 
 The free tracks lie in five bands, which were found from the SRAM
-positions in run 20's routed DEF with the band of 0.45 um. Their count
+positions in the routed DEF of run 20, where the SRAMs stand as in the
+release run, with the band of 0.45 um. Their count
 equals the rule report's and the abstract script's.
 
-.. list-table:: Bands of free reserved tracks, run 20
+.. list-table:: Bands of free reserved tracks, run 20 (macros as in the release run)
    :header-rows: 1
 
    * - Band
@@ -601,7 +604,7 @@ The met4 obstruction covers each SRAM outline whole, because the kit's
 SRAM layouts draw met4 across the reserved tracks there (design review
 finding DR-18). A reserved band outside the SRAMs would also stay
 obstructed wherever the layout's own met4 lies inside it. The script finds
-that met4 in the final GDS, and in run 20 it found none outside the SRAM
+that met4 in the final GDS, and in the release run it found none outside the SRAM
 outlines. The log ``views/work/abstract.log`` gives the number of tracks
 that are open over the block's whole height. The abstract allows only a
 flip about the x axis, because any other turn or flip moves the reserved
@@ -666,13 +669,13 @@ layout, in a session that must first reproduce the sign-off run's slacks.
 abstract, a doctored clock-to-output arc, a missing early view and a DEF
 that the sign-off run did not judge.
 
-The views of run 20 were written from its layout by ``flow/views.tcl`` as
+The views of the release run were written from its layout by ``flow/views.tcl`` as
 ``make views`` runs it, and read back by ``flow/scripts/check_views.py``
-against run 20's DEF, GDS and sign-off run. The table gives what was
+against the release run's DEF, GDS and sign-off run. The table gives what was
 compared and the largest difference. The Liberty figures rest on the
 kit's typical-only SRAM timing, as the models do.
 
-.. list-table:: Views compared with the layout of run 20
+.. list-table:: Views compared with the layout of the release run
    :header-rows: 1
 
    * - View
@@ -725,9 +728,10 @@ kit's typical-only SRAM timing, as the models do.
      - an identical copy, 238 masters each with a layout, every mask
        layer inside the die
 
-In run 20's GDS, routing blockage shapes without mask data (layer 71,
-datatype 10) reach 0.15 um past the die's east edge, and the check leaves
-them out. The floorplan script clips them to the die since run 20.
+Since the release run the floorplan script clips the reserved tracks'
+blockages to the die. In run 20's GDS those shapes without mask data
+(layer 71, datatype 10) reached 0.15 um past the die's east edge. In the
+release run's GDS they end at the die.
 
 The check does not time the block inside a real chip, and no chip has
 been routed against the abstract. The netlist with supplies is compared
