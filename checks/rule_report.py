@@ -3,11 +3,13 @@
 import argparse
 import json
 import os
+import re
 import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from checklib import ROOT, Check, CheckError, load_database, need_file
+from listed import pending_rows
 
 CLOCK_PORTS = ["core_clk", "axil_clk"]
 CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N"}
@@ -16,6 +18,7 @@ LOW_LAYERS = {"met1", "met2", "via", "via2", "mcon"}
 PIN_REACH_UM = 1.0
 NEIGHBOUR_PREFIXES = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_", "sky130_fd_sc_hd__tapvpwrvgnd_", "sky130_fd_sc_hd__tap_")
 LISTED = 50
+PENDING_KEY = "rule3-sram-outlines"
 
 
 def via_boxes(via, origin):
@@ -141,6 +144,33 @@ def macro_shapes(inst, layer):
     return spans
 
 
+def free_bands(indices):
+    """Group track indices into runs of consecutive ones, as (first, last) pairs."""
+    runs = []
+    for index in sorted(indices):
+        if runs and index == runs[-1][1] + 1:
+            runs[-1][1] = index
+        else:
+            runs.append([index, index])
+    return [(first, last) for first, last in runs]
+
+
+def band_total_fault(bands, free):
+    total = sum(last - first + 1 for first, last in bands)
+    if total != free:
+        return f"the free bands hold {total} reserved tracks, not the {free} counted free"
+    return ""
+
+
+def row_figures(reason):
+    """Return (blocked, tracks, free) as a pending row states them, or None where it lacks one."""
+    blocked = re.search(r"([\d,]+) of ([\d,]+) reserved tracks blocked", reason)
+    free = re.search(r"([\d,]+) free\b", reason)
+    if blocked is None or free is None:
+        return None
+    return tuple(int(figure.replace(",", "")) for figure in (*blocked.groups(), free.group(1)))
+
+
 def where(box, dbu):
     return f"({box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f}) ({box.xMax() / dbu:.3f} {box.yMax() / dbu:.3f})"
 
@@ -152,6 +182,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(ROOT, "build", "flow", "platform"))
     parser.add_argument("--report", default=os.path.join(ROOT, "build", "checks", "rule_report.txt"))
     parser.add_argument("--clock", action="append", help="clock port (default core_clk and axil_clk)")
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"), help="open items (default signoff/pending)")
     args = parser.parse_args()
     check = Check("rule_report")
 
@@ -251,8 +282,8 @@ def main():
         report += [f"  {line}" for line in track_faults[:LISTED]]
 
         # Rule 3 over the SRAM outlines, where the kit's layouts draw met4 of their own
-        # The verdict stays on the block's wiring, since the macro layouts are the kit's (design review
-        # finding DR-18). The line is always written, so that rule 3 never reads as clean without it.
+        # The line is always written, so that rule 3 never reads as clean without it. A NOT MET passes only
+        # while the pending list carries it with the figures measured here (design review finding DR-18).
         crossing = set()
         blocked = set()
         for inst in macros:
@@ -280,14 +311,47 @@ def main():
             sram_line = (f"rule 3 over SRAM outlines: met, no macro {track['layer']} on the {len(crossing)} reserved tracks "
                          f"that cross an SRAM outline ({len(macros)} SRAMs)")
         report.append(sram_line)
+
+        # Hold the NOT MET line against its pending row
+        pending = os.path.abspath(args.pending)
+        shown = os.path.relpath(pending, ROOT) if pending.startswith(ROOT + os.sep) else args.pending
+        measured = (len(blocked), track_count, free)
+        pending_faults = []
+        try:
+            row = pending_rows(pending).get(PENDING_KEY)
+        except (OSError, ValueError) as error:
+            row = None
+            pending_faults.append(f"{shown} cannot be read ({error})")
+        if row is not None:
+            listed = row_figures(row)
+            if listed is None:
+                pending_faults.append(f"{shown} row {PENDING_KEY} gives no figure ('N of M reserved tracks blocked' and 'K free')")
+            elif listed != measured:
+                pending_faults.append(f"{shown} row {PENDING_KEY} is stale: it gives {listed[0]} of {listed[1]} reserved tracks "
+                                      f"blocked and {listed[2]} free, the layout has {measured[0]} of {measured[1]} and {measured[2]}")
+        sram_open = bool(macros) and bool(blocked)
+        if sram_open and row is None:
+            pending_faults.append(f"rule 3 over SRAM outlines is NOT MET, and {shown} does not list {PENDING_KEY}")
+        elif sram_open and not pending_faults:
+            report.append(f"listed in {shown} as {PENDING_KEY}")
+        elif not sram_open and row is not None:
+            pending_faults.append(f"{shown} lists {PENDING_KEY}, but rule 3 holds over the SRAM outlines")
         report.append(f"rule 3 over the block's whole height: {free} of the {track_count} reserved tracks are free")
+
+        # Free reserved tracks in bands of consecutive tracks
+        bands = free_bands(set(range(track_count)) - blocked - wired)
+        band_lines = [f"  x {(offset + first * pitch) / dbu:.2f} to {(offset + last * pitch) / dbu:.2f} um, {last - first + 1} tracks"
+                      for first, last in bands]
+        report.append(f"rule 3, free reserved tracks in {len(bands)} bands, track centres from the block's origin:")
+        report += band_lines
+        band_fault = band_total_fault(bands, free)
 
         # Write the report
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
         with open(args.report, "w") as handle:
             handle.write("\n".join(report) + "\n")
         for line in report[1:]:
-            if not line.startswith("  "):
+            if not line.startswith("  ") or line in band_lines:
                 check.log(line)
         check.log(f"report {args.report}")
         faults = []
@@ -299,6 +363,9 @@ def main():
             faults.append(f"{len(padding_faults)} padding sites taken")
         if track_faults:
             faults.append(f"{len(track_faults)} shapes on reserved tracks")
+        faults += pending_faults
+        if band_fault:
+            faults.append(band_fault)
         return "; ".join(faults)
 
     check.run(body)

@@ -458,12 +458,16 @@ The chip's yield rule needs a decision for blocks that contain kit SRAMs.
      - 255
      - rule report, and the abstract script on the routed DEF and GDS
 
-The free tracks lie in five bands, which were found from the SRAM
-positions in the routed DEF of run 20, where the SRAMs stand as in the
-release run, with the band of 0.45 um. Their count
-equals the rule report's and the abstract script's.
+The rule report (``make check-rules``) prints the free tracks as bands
+of consecutive reserved tracks, each with the x of its first and last
+track centre and its count, and it fails if the bands do not add up to
+the free count. On release 1.0's layout (run 21) it finds five bands,
+which hold the 255 free tracks. It prints rule 3 over the SRAM outlines
+as NOT MET, and fails on it unless ``signoff/pending`` lists the item
+with the blocked and free counts that it measures. The item is listed
+there with release 1.0's counts (580 tracks blocked, 255 free).
 
-.. list-table:: Bands of free reserved tracks, run 20 (macros as in the release run)
+.. list-table:: Bands of free reserved tracks, rule report on release 1.0's layout (run 21)
    :header-rows: 1
 
    * - Band

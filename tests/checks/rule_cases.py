@@ -111,6 +111,14 @@ def make_case(path, trunk_layer="met3", padding_neighbour="fill_1", data_x=2300,
     return path
 
 
+def pending_list(path, blocked, tracks, free):
+    """Write a pending list whose row covers rule 3 over the SRAM outlines with the given figures."""
+    with open(path, "w") as handle:
+        handle.write(f"rule3-sram-outlines  {blocked} of {tracks} reserved tracks blocked inside the SRAM outlines, "
+                     f"{free} free over the whole height; the kit's SRAM layouts draw met4 there (design review finding DR-18)\n")
+    return path
+
+
 def platform_without_met4(platform, out):
     """Copy the platform with the SRAM abstract's met4 moved to met3, links for the rest."""
     os.makedirs(os.path.join(out, "lef"))

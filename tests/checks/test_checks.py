@@ -2,6 +2,7 @@
 
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -11,10 +12,13 @@ import pytest
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(ROOT, "checks"))
 import rule_cases  # noqa: E402
+import rule_report  # noqa: E402
 import scan_cases  # noqa: E402
 
 CELLS = "sky130_fd_sc_hd__"
+PENDING = os.path.join(ROOT, "tests", "cases", "rule_pending")
 
 
 @pytest.fixture(scope="session")
@@ -30,25 +34,27 @@ def platform(tmp_path_factory):
 
 
 def run_check(command, name):
-    """Run a check and return its exit code and verdict line."""
+    """Run a check and return its exit code, verdict line and output."""
     print("running", " ".join(command), flush=True)
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=900)
     print(result.stdout[-3000:])
     verdicts = [line for line in result.stdout.splitlines() if line.startswith((f"PASS {name}", f"FAIL {name}"))]
     assert verdicts, f"{name} printed no verdict"
-    return result.returncode, verdicts[-1]
+    return result.returncode, verdicts[-1], result.stdout
 
 
 def expect_pass(command, name):
-    code, verdict = run_check(command, name)
+    code, verdict, output = run_check(command, name)
     assert code == 0 and verdict == f"PASS {name}", verdict
+    return output
 
 
 def expect_fail(command, name, words):
-    code, verdict = run_check(command, name)
+    code, verdict, output = run_check(command, name)
     assert code != 0 and verdict.startswith(f"FAIL {name}:"), verdict
     for word in words:
         assert word in verdict, verdict
+    return output
 
 
 def openroad_python(script, *arguments):
@@ -57,44 +63,88 @@ def openroad_python(script, *arguments):
 
 # Rule report
 
+def rule_command(case, tmp_path, pending, platform):
+    return openroad_python("rule_report.py", case, "--platform", platform, "--clock", "clk",
+                           "--report", str(tmp_path / "report.txt"), "--pending", pending)
+
+
+def printed_bands(output):
+    """Return the (first x, last x, tracks) bands and the free count that the rule report printed."""
+    bands = [(float(first), float(last), int(count)) for first, last, count in
+             re.findall(r"\[rule_report\]   x (\S+) to (\S+) um, (\d+) tracks", output)]
+    free = re.search(r"whole height: (\d+) of the \d+ reserved tracks are free", output)
+    assert free, output
+    return bands, int(free.group(1))
+
+
 def test_rule_report_clean(platform, tmp_path):
     case = rule_cases.make_case(str(tmp_path / "clean.def"))
-    expect_pass(openroad_python("rule_report.py", case, "--platform", platform, "--clock", "clk",
-                                "--report", str(tmp_path / "report.txt")), "rule_report")
+    output = expect_pass(rule_command(case, tmp_path, os.path.join(PENDING, "empty"), platform), "rule_report")
     report = (tmp_path / "report.txt").read_text()
     assert "keeps 13 of the 13 reserved tracks free" in report, report
     assert "rule 3 over SRAM outlines: no SRAM in the layout" in report, report
+    assert printed_bands(output) == ([(0.46, 44.62, 13)], 13), output
 
 
 # An SRAM at x 60.26 um spans 397.50 um turned (W) and 479.78 um unturned (N). The die is 600 um wide, so
 # 163 tracks stand at 0.46 + 3.68 k um, and tracks 17 to 124 (W) or 17 to 146 (N) reach the outline.
-@pytest.mark.parametrize("orient, crossing, free", [("W", 108, 55), ("N", 130, 33)])
-def test_rule_report_sram(platform, tmp_path, orient, crossing, free):
+@pytest.mark.parametrize("orient, crossing, free, east", [("W", 108, 55, 460.46), ("N", 130, 33, 541.42)])
+def test_rule_report_sram_listed(platform, tmp_path, orient, crossing, free, east):
     case = rule_cases.make_case(str(tmp_path / "sram.def"), sram=orient)
-    expect_pass(openroad_python("rule_report.py", case, "--platform", platform, "--clock", "clk",
-                                "--report", str(tmp_path / "report.txt")), "rule_report")
+    pending = rule_cases.pending_list(str(tmp_path / "pending"), crossing, 163, free)
+    output = expect_pass(rule_command(case, tmp_path, pending, platform), "rule_report")
     report = (tmp_path / "report.txt").read_text()
     assert "keeps 163 of the 163 reserved tracks free" in report, report
     assert (f"rule 3 over SRAM outlines: NOT MET, the macros' own met4 blocks {crossing} of the {crossing} reserved tracks "
             "that cross an SRAM outline") in report, report
+    assert f"listed in {pending} as rule3-sram-outlines" in output, output
     assert f"{free} of the 163 reserved tracks are free" in report, report
+    bands, printed_free = printed_bands(output)
+    assert bands == [(0.46, 59.34, 17), (east, 596.62, free - 17)] and printed_free == free, output
+    assert sum(count for _, _, count in bands) == printed_free, output
+
+
+def test_rule_report_sram_unlisted(platform, tmp_path):
+    case = rule_cases.make_case(str(tmp_path / "sram.def"), sram="W")
+    output = expect_fail(rule_command(case, tmp_path, os.path.join(PENDING, "empty"), platform), "rule_report",
+                         ["rule 3 over SRAM outlines is NOT MET", "does not list rule3-sram-outlines"])
+    assert "rule 3 over SRAM outlines: NOT MET" in output and "listed in" not in output, output
+
+
+@pytest.mark.parametrize("pending, words", [
+    ("stale", ["row rule3-sram-outlines is stale", "580 of 835", "108 of 163 and 55"]),
+    ("no_figure", ["row rule3-sram-outlines gives no figure"]),
+    ("no_reason", ["cannot be read", "needs a key and a reason"]),
+    ("missing", ["cannot be read", "No such file"]),
+])
+def test_rule_report_sram_pending_broken(platform, tmp_path, pending, words):
+    case = rule_cases.make_case(str(tmp_path / "sram.def"), sram="W")
+    output = expect_fail(rule_command(case, tmp_path, os.path.join(PENDING, pending), platform), "rule_report", words)
+    assert "listed in" not in output, output
+
+
+def test_rule_report_listed_but_met(platform, tmp_path):
+    case = rule_cases.make_case(str(tmp_path / "clean.def"))
+    pending = rule_cases.pending_list(str(tmp_path / "pending"), 108, 163, 55)
+    expect_fail(rule_command(case, tmp_path, pending, platform), "rule_report",
+                ["lists rule3-sram-outlines, but rule 3 holds over the SRAM outlines"])
 
 
 def test_rule_report_sram_and_wire_on_track(platform, tmp_path):
     # Put the data wire on track 1, outside the SRAM, so that one more track is taken
     case = rule_cases.make_case(str(tmp_path / "sram.def"), sram="W", data_x=4140)
-    expect_fail(openroad_python("rule_report.py", case, "--platform", platform, "--clock", "clk",
-                                "--report", str(tmp_path / "report.txt")), "rule_report", ["1 shapes on reserved tracks"])
+    pending = rule_cases.pending_list(str(tmp_path / "pending"), 108, 163, 54)
+    output = expect_fail(rule_command(case, tmp_path, pending, platform), "rule_report", ["1 shapes on reserved tracks"])
     report = (tmp_path / "report.txt").read_text()
     assert "keeps 162 of the 163 reserved tracks free" in report, report
     assert "54 of the 163 reserved tracks are free" in report, report
+    assert printed_bands(output) == ([(0.46, 0.46, 1), (7.82, 59.34, 15), (460.46, 596.62, 38)], 54), output
 
 
 def test_rule_report_sram_without_met4(platform, tmp_path):
     broken = rule_cases.platform_without_met4(platform, str(tmp_path / "platform"))
     case = rule_cases.make_case(str(tmp_path / "sram.def"), sram="W")
-    expect_fail(openroad_python("rule_report.py", case, "--platform", broken, "--clock", "clk",
-                                "--report", str(tmp_path / "report.txt")), "rule_report", ["no met4 shape"])
+    expect_fail(rule_command(case, tmp_path, os.path.join(PENDING, "empty"), broken), "rule_report", ["no met4 shape"])
 
 
 @pytest.mark.parametrize("change, words", [
@@ -106,8 +156,34 @@ def test_rule_report_sram_without_met4(platform, tmp_path):
 ])
 def test_rule_report_broken(platform, tmp_path, change, words):
     case = rule_cases.make_case(str(tmp_path / "broken.def"), **change)
-    expect_fail(openroad_python("rule_report.py", case, "--platform", platform, "--clock", "clk",
-                                "--report", str(tmp_path / "report.txt")), "rule_report", words)
+    pending = os.path.join(PENDING, "empty")
+    if change.get("sram"):
+        # The wire over the SRAM lies on a track that the macro blocks already
+        pending = rule_cases.pending_list(str(tmp_path / "pending"), 108, 163, 55)
+    code, verdict, _ = run_check(rule_command(case, tmp_path, pending, platform), "rule_report")
+    assert code != 0 and verdict.startswith("FAIL rule_report:"), verdict
+    for word in words:
+        assert word in verdict, verdict
+    assert verdict.count(";") == 0, verdict
+
+
+def test_free_bands():
+    assert rule_report.free_bands({7, 0, 1, 2, 5, 8}) == [(0, 2), (5, 5), (7, 8)]
+    assert rule_report.free_bands(set()) == []
+
+
+def test_band_total_mismatch():
+    bands = [(0, 2), (5, 5)]
+    assert rule_report.band_total_fault(bands, 4) == ""
+    assert rule_report.band_total_fault(bands, 5) == "the free bands hold 4 reserved tracks, not the 5 counted free"
+
+
+def test_pending_row_figures():
+    assert rule_report.row_figures("580 of 835 reserved tracks blocked inside the SRAM outlines, 255 free over the whole height") \
+        == (580, 835, 255)
+    assert rule_report.row_figures("1,580 of 2,835 reserved tracks blocked, 1,255 free") == (1580, 2835, 1255)
+    assert rule_report.row_figures("580 of 835 reserved tracks blocked inside the SRAM outlines") is None
+    assert rule_report.row_figures("the kit's SRAM layouts draw met4 there") is None
 
 
 # Clock report
