@@ -4,7 +4,9 @@ Shamal-PCC design review findings
 The plan was reviewed before design work by reading the requirements and
 the plan alone, working concrete cases through it. A second reading of the
 plan later added DR-12 to DR-16. DR-17 was found in the first runs of
-the whole design. Each row gives the failing case, its
+the whole design. DR-19 to DR-23 come from a review of the block power
+monitor of release 1.1, made on its specification and a draft of its RTL
+before the ECO patch was written, apart from the work that wrote them. Each row gives the failing case, its
 severity, the change made, and the bench run or flow check that covers it.
 Bench runs are named by their ``+test=`` argument (see
 *Shamal-PCC verification*).
@@ -166,3 +168,59 @@ Bench runs are named by their ``+test=`` argument (see
        rule report's SRAM line (runs 17, 20 and 21),
        ``flow/scripts/sram_tracks.py`` and the tests
        ``test_rule_report_sram`` and ``test_sram_tracks``
+   * - DR-19
+     - The draft squared a 12-bit operand and added a 30-bit sum in one
+       cycle each. Built as a ripple adder and a plain array, the square
+       missed the slow corner by 3.3 ns and the sum by 14.8 ns in an open
+       synthesis of the monitor alone, and an ECO can only size new
+       cells.
+     - critical
+     - No change of structure. The project's synthesis builds the
+       monitor with a worst slack of +2.78 ns at the slow corner (wires
+       not counted). The ECO's timing and the sign-off run are the proof.
+     - the ECO flow's timing reports and the sign-off slack check on the
+       ECO layout (release 1.1 record)
+   * - DR-20
+     - The ECO adds cells to a fixed outline. Release 1.0 stands at
+       55.35% against a band that ends at 55.5%, so about 9,900 um2 of
+       cells are free, while the draft monitor and its repeaters came to
+       an estimated 14,000 to 16,000 um2.
+     - major
+     - The operand register was dropped (the squarer reads the
+       canceller's registers through the select) and the monitor has 150
+       flops, 7,679 um2 at synthesis. What the ECO adds is measured, and a
+       miss of the band is listed with its figure.
+     - ``checks/utilization.py`` on the ECO layout (release 1.1 record)
+   * - DR-21
+     - The two 30-bit sums (and their tag) run about 2.3 mm from the
+       monitor at the east edge to the register file, through the band
+       that held most of release 1.0's global-routing overflow.
+     - major
+     - The nets start at registers and end at the read select and the
+       held register, so each path is a wire and one select. A single read
+       bus selected at the monitor was weighed and not taken, since its
+       select would come from the AXI side and cross the block twice in
+       one core cycle. The ECO routes the new nets incrementally.
+     - the ECO flow's global-route overflow, router DRC and setup slack
+       from ``u_power`` to ``u_regs`` (release 1.1 record)
+   * - DR-22
+     - A read pair carried no block identity. A core reset between the
+       two reads gave a ``CLEAN_POWER`` of 0 and a false perfect
+       cancellation, and two polls in one block counted the same block
+       twice.
+     - major
+     - Both registers carry a 2-bit block tag (1, 2, 3, 1 and so on, 0
+       before the first block after a core reset), copied with the
+       cleaned sum. Firmware takes a pair only with equal tags that are
+       not 0.
+     - bench run ``power`` (core reset between the reads, reads in one
+       block, tags on every block of ``workload``)
+   * - DR-23
+     - The reset X check names the units whose flops have a reset, so it
+       stopped on the monitor's flops in the patched RTL.
+     - minor
+     - The specification names the monitor's reset (the canceller's
+       copy), and the check takes a further unit for a configuration that
+       adds one.
+     - ``checks/reset_xcheck.py`` on release 1.0's RTL and on the
+       patched RTL (``make check-reset-eco1``)

@@ -327,7 +327,7 @@ Register map
 All registers are 32 bits wide. Address bits 1:0 are ignored, and a write
 honours ``wstrb`` byte by byte. Reserved bits read as zero and ignore
 writes. A write to a read-only register gets OKAY and changes nothing. An
-address outside the map (0x0038 to 0x7FFC and 0xA000 to 0xFFFC) gives
+address outside the map (0x0040 to 0x7FFC and 0xA000 to 0xFFFC) gives
 SLVERR, with read data zero, and changes nothing.
 
 .. list-table::
@@ -341,9 +341,9 @@ SLVERR, with read data zero, and changes nothing.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5043_0801
+     - 0x5043_0802
      - design code 0x5043 in bits 31:16, lanes (8) in bits 15:8, version
-       (1) in bits 7:0
+       (2) in bits 7:0
    * - 0x0004
      - ``CTRL``
      - RW
@@ -411,6 +411,19 @@ SLVERR, with read data zero, and changes nothing.
      - RO
      - 0
      - bits 31:0, cleaned samples sent since the core reset, wrapping
+   * - 0x0038
+     - ``COMP_POWER``
+     - RO
+     - 0
+     - bits 29:0, sum of ``I^2 + Q^2`` over the 64 composite samples of the
+       last block that ended; bits 31:30, its block tag
+   * - 0x003C
+     - ``CLEAN_POWER``
+     - RO
+     - 0
+     - bits 29:0, sum of ``I^2 + Q^2`` over the 64 cleaned samples of the
+       block that the last ``COMP_POWER`` read returned; bits 31:30, its
+       block tag
    * - 0x8000 to 0x9FFC
      - ``COEF``
      - RW
@@ -440,6 +453,25 @@ register in the ``axil_clk`` domain and follows
 
 ``LATE_COUNT``, ``SAT_COUNT`` and ``SAMPLE_COUNT`` are cleared only by a
 core reset.
+
+``COMP_POWER`` and ``CLEAN_POWER`` report one block as a pair. Read
+``COMP_POWER`` first: the read also copies the cleaned sum and the tag of
+the same block into ``CLEAN_POWER``, which keeps them until the next
+``COMP_POWER`` read, so the two reads need not fall within one block.
+Take the pair only if both tags are equal and not 0. The tag counts the
+blocks reported since the core reset as 1, 2, 3, 1, 2 and so on, and is
+0 before the first. Only one agent should read pairs, since any
+``COMP_POWER`` read renews the held value. A ``COMP_POWER`` read
+performed in the core cycle in which the block registers change returns
+the earlier block and copies its cleaned sum. ``COMP_POWER`` reads 0 after
+a core reset until the first whole block has ended, and ``CLEAN_POWER``
+until the first ``COMP_POWER`` read after that. An AXI reset alone leaves
+both unchanged, but it can drop the response of a ``COMP_POWER`` read
+that has already copied its pair, so after an AXI reset read
+``COMP_POWER`` again before ``CLEAN_POWER``.
+
+Release 1.0 reads version 1 in ``ID`` and has no ``COMP_POWER`` or
+``CLEAN_POWER``. There, 0x0038 and 0x003C give SLVERR.
 
 The byte address of coefficient tap ``t`` of lane ``L``, set ``s`` and
 page ``p`` is ``0x8000 + 4 * (256 L + 64 s + 32 p + t)``.
@@ -567,7 +599,7 @@ accepts a transfer while the logic behind it is in reset.
        gradients, power sums, page bits)
      - cleared, and every word of every bank is then cleared to zero
      - kept
-   * - Registers at 0x0004 to 0x0034
+   * - Registers at 0x0004 to 0x003C
      - reset values
      - kept
    * - ``awready``, ``wready``, ``arready``

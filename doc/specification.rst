@@ -346,6 +346,91 @@ The output register also carries ``e[n]`` with its sample index to both
 gradient engines, in the cycle in which the cleaned ``tvalid`` rises.
 Each error enters a two-entry queue of each engine.
 
+Block power monitor
+-------------------
+
+The power monitor (``pcc_power_monitor``, beside the canceller) gives
+firmware the composite and cleaned power of each block, so that it can
+follow the cancellation depth, decide when to freeze adaptation and report
+the link margin. For block ``b`` it forms
+
+.. code-block:: text
+
+   COMP_POWER(b)  = sum over n in block b of  d_I[n]^2 + d_Q[n]^2
+   CLEAN_POWER(b) = sum over n in block b of  e_I[n]^2 + e_Q[n]^2
+
+exactly, with ``d[n]`` the composite sample as accepted and ``e[n]`` the
+cleaned sample as offered on ``m_axis_clean_tdata``, after rounding and
+saturation. Each square is at most ``2048^2 = 2^22``, so a sum of 128 of
+them fits in 30 bits unsigned. The sums are taken on every block, whether
+``ADAPT`` is on or off, and do not depend on the ``tvalid`` and ``tready``
+patterns. A 2-bit block tag counts the blocks reported since the core
+reset as 1, 2, 3, 1, 2 and so on, and is 0 until the first one.
+
+The monitor works in the slot after each cleaned sample. Let cycle ``t``
+be the cycle in which ``m_axis_clean_tvalid`` rises for sample ``n``. The
+composite register of the canceller then holds ``d[n]`` and the output
+register holds ``e[n]``, and both keep them for at least 30 more cycles,
+because composites are accepted 32 cycles apart. One 12-bit squarer takes
+``d_I``, ``d_Q``, ``e_I`` and ``e_Q`` in cycles ``t`` to ``t + 3`` and
+registers each square. One 30-bit adder adds the squares into the
+composite sum in cycles ``t + 1`` and ``t + 2`` and into the cleaned sum
+in cycles ``t + 3`` and ``t + 4``. The first sample of a block
+(``n mod 64 = 0``) loads its square instead of adding it. For the last
+sample of block ``b`` (``n = 64b + 63``), the block registers take both
+sums of block ``b`` and the next tag at the rising edge that ends cycle
+``t + 5``. A register read performed in the core domain in cycle ``t + 5``
+or earlier returns block ``b - 1``, and from cycle ``t + 6`` block ``b``.
+Every path of the monitor is timed in one cycle. The register file holds
+the cleaned sum and tag of the block that a ``COMP_POWER`` read returns,
+so that firmware reads a consistent pair in two transfers (see
+*Shamal-PCC interface*, section Register notes).
+
+A core reset clears the block registers, the tag, the held cleaned sum
+and the monitor's step counter, and the sample numbering starts again at
+0, so a block cut by a core reset is never reported. ``COMP_POWER`` reads
+0 with tag 0 until the first whole block after the reset has ended, and
+``CLEAN_POWER`` until the first ``COMP_POWER`` read after that. An AXI
+reset alone does not change them.
+
+Depth from the power registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Firmware reads ``COMP_POWER`` and then ``CLEAN_POWER``, and takes the pair
+only if both tags (bits 31:30) are equal and not 0. A pair with tag 0, or
+with unequal tags after a core reset between the two reads, is discarded.
+Two pairs in a row with the same tag are the same block, and a tag that
+advances by two or more shows that blocks were skipped. The power ratio of
+one block is
+
+.. code-block:: text
+
+   ratio_dB = 10 log10(COMP_POWER / CLEAN_POWER)
+
+with the tags masked off. It equals the cancellation depth when the
+residual echo is far above the noise. In general, with ``Y`` the echo
+power, ``N`` the noise power and ``R`` the residual echo power over the
+block,
+
+.. code-block:: text
+
+   ratio_dB ~= 10 log10((Y + N) / (R + N))
+
+so the ratio approaches the echo-to-noise ratio once the canceller has
+converged. A ratio that stops rising shows that the noise, not the
+filter, limits the depth, and firmware can freeze adaptation from that
+point. Early in convergence, or with no echo, the ratio can be 0 dB or
+negative, since the cleaned sum then holds the whole composite and the
+rounding of the estimate. The sums count whole LSB^2, so the ratio's step
+is ``10 log10(1 + 1 / CLEAN_POWER)`` dB, below 0.005 dB for a
+``CLEAN_POWER`` of 1,000 or more. A fixed-point log2 with a leading-zero
+count and a 256-entry table of the next eight bits adds at most 0.017 dB
+of truncation. A ``CLEAN_POWER`` of 0 (an all-zero cleaned block) has no
+finite ratio, so report it as at least ``10 log10(COMP_POWER)`` dB. A
+``COMP_POWER`` of 0 means the composite was silent, and no ratio is
+reported. To average ``k`` blocks, add the ``k`` pairs of distinct tags in
+64-bit words.
+
 Gradient engines and updater
 ----------------------------
 
@@ -703,7 +788,8 @@ synchroniser's last stage, so that it is released one ``core_clk`` edge
 after it. The copies are placed
 among their unit's registers, so that the release reaches every cleared
 register within one cycle. All copies release on the same edge, three
-``core_clk`` edges after ``core_rst_n`` rises.
+``core_clk`` edges after ``core_rst_n`` rises. The power monitor, added in
+release 1.1, takes the canceller's copy.
 
 While only the AXI domain is in reset the datapath keeps running, its
 registers keep their values, and any hand-off in progress is dropped.

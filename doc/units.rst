@@ -183,6 +183,36 @@ Canceller (``pcc_canceller``)
    * - ``late_event``, ``sat_event``
      - out
      - pulses for the counters and ``IRQ_STATUS``
+   * - ``comp_i[11:0]``, ``comp_q[11:0]``
+     - out
+     - the composite register, loaded at each accept (release 1.1)
+
+Power monitor (``pcc_power_monitor``)
+-------------------------------------
+
+Added in release 1.1. It takes ``comp_i``, ``comp_q`` and the ``err_*``
+outputs of the canceller and gives the block sums to the register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``comp_i[11:0]``, ``comp_q[11:0]``
+     - in
+     - the composite of the cleaned sample that ``err_valid`` marks
+   * - ``err_valid``, ``err_i[11:0]``, ``err_q[11:0]``, ``err_idx[9:0]``
+     - in
+     - the cleaned sample and its index (only ``err_idx[5:0]`` is used)
+   * - ``block_tag[1:0]``, ``comp_power[29:0]``, ``clean_power[29:0]``
+     - out
+     - the tag and sums of the last block that ended, all changing at the
+       edge that ends cycle ``t + 5`` of its last sample
+
+The register file holds ``block_tag`` and ``clean_power`` when a
+``COMP_POWER`` read is performed and returns the held value for
+``CLEAN_POWER``.
 
 Gradient engine (``pcc_gradient_engine``) and updater (``pcc_updater``)
 -----------------------------------------------------------------------

@@ -12,6 +12,7 @@ FRACTION_BITS = 22
 DELAY_MASK = (1 << 31) - 1
 
 ID_VALUE = 0x5043_0801
+ID_VERSIONS = {1: 0x5043_0801, 2: 0x5043_0802}
 
 ADDR_ID = 0x0000
 ADDR_CTRL = 0x0004
@@ -27,6 +28,8 @@ ADDR_LATE_COUNT = 0x0028
 ADDR_SAT_COUNT = 0x002C
 ADDR_ACTIVE_PAGE = 0x0030
 ADDR_SAMPLE_COUNT = 0x0034
+ADDR_COMP_POWER = 0x0038
+ADDR_CLEAN_POWER = 0x003C
 ADDR_COEF = 0x8000
 ADDR_COEF_END = 0x9FFC
 
@@ -112,9 +115,14 @@ class PccModel:
 
     ref and comp are lists of 32-bit tdata words. events is a list of
     (k, address, data) register writes applied between sample k-1 and k.
+    version is the ID register's version: 2 adds the block power registers. block_power lists
+    (block, tag, composite sum, cleaned sum) for every block that ended.
     """
 
-    def __init__(self, ref, comp, events=()):
+    def __init__(self, ref, comp, events=(), version=1):
+        if version not in ID_VERSIONS:
+            raise ValueError(f"no release with ID version {version}")
+        self.version = version
         self.ref = [unpack_sample(word) for word in ref]
         self.comp = [unpack_sample(word) for word in comp]
         self.events = sorted(list(events), key=lambda event: event[0])
@@ -135,6 +143,13 @@ class PccModel:
         self.sat_count = 0
         self.sample_count = 0
         self.clamp_count = 0
+        self.block_tag = 0
+        self.comp_power = 0
+        self.clean_power = 0
+        self.held_clean_power = 0
+        self.block_power = []
+        self.comp_sum = 0
+        self.clean_sum = 0
         self.past_end_reads = 0
         self.limit_before = -506
 
@@ -198,12 +213,14 @@ class PccModel:
         elif address in (ADDR_ID, ADDR_STATUS, ADDR_LATE_COUNT, ADDR_SAT_COUNT,
                          ADDR_ACTIVE_PAGE, ADDR_SAMPLE_COUNT):
             pass
+        elif self.version >= 2 and address in (ADDR_COMP_POWER, ADDR_CLEAN_POWER):
+            pass
         else:
             raise ValueError(f"write to unmapped address 0x{address:04x}")
 
     def read_register(self, address):
         if address == ADDR_ID:
-            return ID_VALUE
+            return ID_VERSIONS[self.version]
         if address == ADDR_CTRL:
             return self.ctrl
         if address == ADDR_STATUS:
@@ -230,6 +247,12 @@ class PccModel:
             return self.active_page_word()
         if address == ADDR_SAMPLE_COUNT:
             return self.sample_count & 0xFFFF_FFFF
+        if self.version >= 2 and address == ADDR_COMP_POWER:
+            # The read also holds the cleaned sum and tag of the same block for CLEAN_POWER
+            self.held_clean_power = (self.block_tag << 30) | self.clean_power
+            return (self.block_tag << 30) | self.comp_power
+        if self.version >= 2 and address == ADDR_CLEAN_POWER:
+            return self.held_clean_power
         if ADDR_COEF <= address <= ADDR_COEF_END and address % 4 == 0:
             index = (address - ADDR_COEF) >> 2
             lane = index >> 8
@@ -416,6 +439,22 @@ class PccModel:
         self.clean_i[n] = error_i
         self.clean_q[n] = error_q
         self.sample_count += 1
+
+        # Sum the block's composite and cleaned power
+        comp_square = comp_i * comp_i + comp_q * comp_q
+        clean_square = error_i * error_i + error_q * error_q
+        if n % BLOCK == 0:
+            self.comp_sum = comp_square
+            self.clean_sum = clean_square
+        else:
+            self.comp_sum += comp_square
+            self.clean_sum += clean_square
+        if n % BLOCK == BLOCK - 1:
+            assert self.comp_sum < (1 << 30) and self.clean_sum < (1 << 30)
+            self.block_tag = 1 if self.block_tag == 3 else self.block_tag + 1
+            self.comp_power = self.comp_sum
+            self.clean_power = self.clean_sum
+            self.block_power.append((block, self.block_tag, self.comp_power, self.clean_power))
 
         # Update from the finished gradient of the previous block
         if n % BLOCK == 0 and block > 0:

@@ -11,8 +11,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
 from pcc_model import (  # noqa: E402
-    ADDR_CTRL, ADDR_DELAY, ADDR_MU, ADDR_POWER_FLOOR, IRQ_CLAMP, PccModel, delay_value, farrow,
-    pack_sample,
+    ADDR_CLEAN_POWER, ADDR_COMP_POWER, ADDR_CTRL, ADDR_DELAY, ADDR_ID, ADDR_MU, ADDR_POWER_FLOOR, IRQ_CLAMP,
+    PccModel, delay_value, farrow, pack_sample,
 )
 
 
@@ -176,6 +176,35 @@ def test_swap_timing():
 
 
 # Case files
+
+# Block power registers
+
+def test_block_power_sums_are_exact():
+    model = echo_case(5, 64 * 6 + 20, 20.5, 0x4000, {0: gen_cases.polar(0.5, 0)}, 30.0)
+    model.version = 2
+    model.run()
+    assert len(model.block_power) == 6
+    for position, (block, tag, comp_power, clean_power) in enumerate(model.block_power):
+        assert block == position and tag == position % 3 + 1
+        samples = range(64 * block, 64 * block + 64)
+        assert comp_power == sum(model.comp[n][0] ** 2 + model.comp[n][1] ** 2 for n in samples)
+        assert clean_power == sum(model.clean_i[n] ** 2 + model.clean_q[n] ** 2 for n in samples)
+    last_block, last_tag, last_comp, last_clean = model.block_power[-1]
+    assert last_block == 5 and last_tag == 3
+    assert model.read_register(ADDR_CLEAN_POWER) == 0
+    assert model.read_register(ADDR_COMP_POWER) == (3 << 30) | last_comp
+    assert model.read_register(ADDR_CLEAN_POWER) == (3 << 30) | last_clean
+    assert model.read_register(ADDR_ID) == 0x5043_0802
+
+
+def test_release_one_has_no_power_registers():
+    model = echo_case(5, 64, 20.5, 0x4000, {0: gen_cases.polar(0.5, 0)}, 30.0)
+    assert model.read_register(ADDR_ID) == 0x5043_0801
+    with pytest.raises(ValueError):
+        model.read_register(ADDR_COMP_POWER)
+    with pytest.raises(ValueError):
+        PccModel([], [], version=3)
+
 
 @pytest.mark.parametrize("name", ["axi", "resets"])
 def test_case_files_match_generator(name, tmp_path):
