@@ -48,7 +48,7 @@ RESETS = [
 PINS = {"core": "core", "axil": "axil", "either": "(core || axil)"}
 
 
-def find_flops(check, sources, top, work, timeout):
+def find_flops(check, sources, top, work, timeout, resets):
     """List every flop with an asynchronous reset, with its reset input and value, from the elaborated RTL."""
     netlist = os.path.join(work, "elaborated.json")
     script = f"read_slang --ignore-assertions {' '.join(sources)} --top {top}; proc; write_json {netlist}"
@@ -97,7 +97,7 @@ def find_flops(check, sources, top, work, timeout):
 
         # Find the unit and its reset input
         units = []
-        for row in RESETS:
+        for row in resets:
             match = re.match(rf"{row[0]}(?=\.)", path) if row[0] else None
             if match or (not row[0] and "." not in path):
                 units.append((match.group(0) if match else "", row))
@@ -163,7 +163,10 @@ def write_flop_checks(path, flops):
 def main():
     parser = argparse.ArgumentParser(description="No control output is unknown after the resets, and every reset "
                                                  "flop is at its reset value while its reset is held, in a four-state run.")
-    parser.add_argument("--sources", nargs="*", help="design sources (default: design.json's RTL)")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design description (default design.json)")
+    parser.add_argument("--sources", nargs="*", help="design sources (default: the design description's RTL)")
+    parser.add_argument("--unit", action="append", default=[],
+                        help="a further unit as PATTERN=INPUT,PINS,ASSERTION, for a configuration that adds one")
     parser.add_argument("--bench", default=BENCH)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "reset_xcheck"))
     parser.add_argument("--timeout", type=int, default=900)
@@ -174,19 +177,27 @@ def main():
         # The simulator's command line lives in a hook, named by SIM
         simulator = shlex.split(os.environ.get("SIM", DEFAULT_SIM))
         need_file(simulator[0], "simulator hook (SIM)")
-        with open(need_file(os.path.join(ROOT, "design.json"), "design.json")) as handle:
+        with open(need_file(args.design, "design description")) as handle:
             design = json.load(handle)
+        resets = list(RESETS)
+        for text in args.unit:
+            pattern, _, fields = text.partition("=")
+            row = tuple(field.strip() for field in fields.split(","))
+            if not pattern or len(row) != 3 or row[1] not in PINS or row[2] not in ("at once", "on edges"):
+                raise CheckError(f"--unit {text!r} is not PATTERN=INPUT,PINS,ASSERTION")
+            resets.append((pattern,) + row)
+            check.log(f"unit {pattern} added, reset input {row[0]} from {row[1]}, {row[2]}")
         sources = args.sources or [os.path.join(ROOT, path) for path in design["files"]]
         design_files = [os.path.abspath(need_file(path, "source")) for path in sources + MODELS]
         os.makedirs(args.work, exist_ok=True)
 
         # List the reset flops and write their comparisons
-        flops, tied = find_flops(check, design_files, design["top"], args.work, args.timeout)
+        flops, tied = find_flops(check, design_files, design["top"], args.work, args.timeout, resets)
         units = {}
         for unit, reset_input, pins, assertion, _, _ in flops:
             units.setdefault(unit or "top", set()).add(reset_input)
         check.log(f"{len(flops)} flops with a reset in {len(units)} units and reset copies")
-        missing = [row[0] or "top" for row in RESETS
+        missing = [row[0] or "top" for row in resets
                    if not any(re.fullmatch(row[0], unit) and reset_input == row[1] for unit, reset_input, *_ in flops)]
         if missing:
             raise CheckError(f"no flop with the reset that the specification gives in: {', '.join(missing)}")

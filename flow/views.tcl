@@ -265,7 +265,8 @@ progress "inputs found in $results and $signoff"
 set report [open $signoff/report.json]
 set judged [read $report]
 close $report
-if {![regexp {"build/shamal_pcc/6_final.def":\s*"([0-9a-f]+)"} $judged -> judged_hash]} {
+set judged_key [string map {. \\.} "\"$results/6_final.def\""]
+if {![regexp "$judged_key:\\s*\"(\[0-9a-f\]+)\"" $judged -> judged_hash]} {
   error "$signoff/report.json names no 6_final.def among its inputs"
 }
 set layout_hash [lindex [exec sha256sum [file normalize $results/6_final.def]] 0]

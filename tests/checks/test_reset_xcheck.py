@@ -44,3 +44,22 @@ def test_reset_xcheck_unit_reset_lost(tmp_path, old, new, unit):
     sources = rtl_copy(tmp_path, "shamal_pcc.sv", old, new)
     expect_fail([sys.executable, os.path.join(ROOT, "checks", "reset_xcheck.py"), "--work", str(tmp_path / "work"),
                  "--sources", *sources], "reset_xcheck", [unit, "(power-up, clocks stopped)"])
+
+
+# A unit that a configuration adds must be named in full
+@pytest.mark.parametrize("unit", ["u_power=rst_n,core", "=rst_n,core,at once", "u_power=rst_n,both,at once"],
+                         ids=["no assertion", "no pattern", "unknown pins"])
+def test_reset_xcheck_malformed_unit(tmp_path, unit):
+    expect_fail([sys.executable, os.path.join(ROOT, "checks", "reset_xcheck.py"), "--work", str(tmp_path / "work"),
+                 "--unit", unit], "reset_xcheck", ["is not PATTERN=INPUT,PINS,ASSERTION"])
+
+
+# A reset flop in a unit that no row names stops the check
+def test_reset_xcheck_unnamed_unit(tmp_path):
+    sources = rtl_copy(tmp_path, "shamal_pcc.sv", "  // Register file\n",
+                       "  logic spare_rst_n;\n\n"
+                       "  pcc_reset_copy u_spare_reset (\n    .clk       (core_clk),\n    .rst_in_n  (core_rst_n),\n"
+                       "    .sync_n    (core_rst_sync_n),\n    .scan_mode (scan_mode),\n    .rst_out_n (spare_rst_n)\n  );\n\n"
+                       "  // Register file\n")
+    expect_fail([sys.executable, os.path.join(ROOT, "checks", "reset_xcheck.py"), "--work", str(tmp_path / "work"),
+                 "--sources", *sources], "reset_xcheck", ["u_spare_reset", "does not name"])
