@@ -3,15 +3,15 @@
 SIGNOFF_CONFIG := signoff/shamal_pcc.toml
 CI_OUT := build/ci
 
-.PHONY: ci ci-tests ci-function ci-layout
+.PHONY: ci ci-tests ci-function ci-layout ci-eco1
 
-ci: ci-tests ci-function ci-layout
+ci: ci-tests ci-function ci-layout ci-eco1
 	@echo "ci: all steps passed"
 
 # Model, own scripts and unit benches
 ci-tests:
 	@echo "ci: model and own-script tests"
-	python3 -m pytest -q model/test_model.py tests/checks
+	python3 -m pytest -q model/test_model.py model/test_power_cases.py tests/checks
 	@echo "ci: unit benches"
 	python3 tests/unit/run_unit.py lane --build $(CI_OUT)/unit
 	python3 tests/unit/run_unit.py canceller --build $(CI_OUT)/unit
@@ -33,3 +33,16 @@ ci-layout: place
 	openroad -python -exit checks/route_gate.py build/shamal_pcc/6_final.def
 	@echo "ci: equivalence of the synthesized netlist with the RTL, and of the routed netlist with it"
 	$(MAKE) equiv equiv-routed
+
+# Release 1.1: lock, design and bench of the ECO configuration, then the ECO stage on the database that
+# this run routed, with the same gate and the equivalence of the ECO netlist with the patched RTL's
+ci-eco1: ci-layout
+	@echo "ci: release 1.1, sign-off lock, design and bench on the patched RTL"
+	$(MAKE) eco-rtl
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(CI_OUT)/eco1_function
+	@echo "ci: release 1.1, ECO stage on this run's routed database"
+	$(MAKE) eco-gds
+	openroad -python -exit checks/route_gate.py $(ECO)/6_final.def --results $(ECO)
+	@echo "ci: release 1.1, equivalence of the ECO netlist with the patched RTL's synthesis"
+	$(MAKE) eco-equiv
+
