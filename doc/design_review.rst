@@ -6,7 +6,8 @@ the plan alone, working concrete cases through it. A second reading of the
 plan later added DR-12 to DR-16. DR-17 was found in the first runs of
 the whole design. DR-19 to DR-23 come from a review of the block power
 monitor of release 1.1, made on its specification and a draft of its RTL
-before the ECO patch was written, apart from the work that wrote them. Each row gives the failing case, its
+before the ECO patch was written, apart from the work that wrote them.
+DR-24 was found in the first ECO layouts. Each row gives the failing case, its
 severity, the change made, and the bench run or flow check that covers it.
 Bench runs are named by their ``+test=`` argument (see
 *Shamal-PCC verification*).
@@ -224,3 +225,17 @@ Bench runs are named by their ``+test=`` argument (see
        adds one.
      - ``checks/reset_xcheck.py`` on release 1.0's RTL and on the
        patched RTL (``make check-reset-eco1``)
+   * - DR-24
+     - In the first ECO layouts the monitor stood about 1.3 mm from the
+       canceller, and the sums' first-sample select read the canceller's
+       ``err_idx`` ahead of the 30-bit adder (-0.31 ns at ss). The
+       squarer's operand select and the squarer then took the whole
+       cycle, closed only with the squarer's clock 0.2 ns late.
+     - major
+     - The monitor registers the sample's place in the block (first and
+       last) when ``err_valid`` is set, so the adder starts at local
+       registers. The cycle behaviour is unchanged. The late squarer
+       clock remains and sets the skew (release 1.1 record).
+     - every bench run's block sums on the patched RTL, the ECO flow's
+       timing and the sign-off slack check, and ``checks/clock_report.py``
+       on the ECO layout (release 1.1 record)

@@ -461,9 +461,12 @@ the same block into ``CLEAN_POWER``, which keeps them until the next
 Take the pair only if both tags are equal and not 0. The tag counts the
 blocks reported since the core reset as 1, 2, 3, 1, 2 and so on, and is
 0 before the first. Only one agent should read pairs, since any
-``COMP_POWER`` read renews the held value. A ``COMP_POWER`` read
-performed in the core cycle in which the block registers change returns
-the earlier block and copies its cleaned sum. ``COMP_POWER`` reads 0 after
+``COMP_POWER`` read renews the held value. The block registers change at
+the sixth ``core_clk`` edge after the one at which ``m_axis_clean_tvalid``
+rises with the block's last cleaned sample. A ``COMP_POWER`` read
+performed in the core cycle that ends at that edge returns the earlier
+block and copies its cleaned sum, and a read performed one cycle later
+returns the new block. ``COMP_POWER`` reads 0 after
 a core reset until the first whole block has ended, and ``CLEAN_POWER``
 until the first ``COMP_POWER`` read after that. An AXI reset alone leaves
 both unchanged, but it can drop the response of a ``COMP_POWER`` read

@@ -431,6 +431,13 @@ finite ratio, so report it as at least ``10 log10(COMP_POWER)`` dB. A
 reported. To average ``k`` blocks, add the ``k`` pairs of distinct tags in
 64-bit words.
 
+The depth run of the verification plan checks the registers against this
+formula. Over its last 64 blocks (4,096 samples), the ratio of the summed
+pairs must lie within 0.1 dB of ``10 log10((Y + N) / (R + N))`` formed
+from the echo, the noise and the residual echo that the testbench
+measures. The cross products of the residual echo with the noise, about
+0.04 dB rms over that span, are the reason for the margin.
+
 Gradient engines and updater
 ----------------------------
 

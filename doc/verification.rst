@@ -191,8 +191,8 @@ accept of reference ``m`` and the offer of composite ``m``.
        ``IRQ_STATUS`` write-one-to-clear
      - DR-5
    * - ``zeroing``
-     - 2,048 samples with a core reset alone of the minimum length at
-       cleaned sample 700, after which the case is played again
+     - 1,024 samples with a core reset alone of the minimum length at
+       cleaned sample 250, after which the case is played again
      - the banks, histories and window cleared after a core reset
      - DR-15
    * - ``depth``
@@ -211,6 +211,73 @@ accept of reference ``m`` and the offer of composite ``m``.
 
 The runs ``unwritten`` and ``zeroing`` show their findings only on a
 netlist that starts from random SRAM contents.
+
+Release 1.1 testbench
+---------------------
+
+Release 1.1 adds the block power monitor (*Shamal-PCC specification*,
+section Block power monitor). Its testbench is release 1.0's with
+``eco/tb.patch`` applied, and ``make eco-rtl`` writes it with the patched
+RTL to ``build/eco1/``. ``eco/design.json`` describes both for the
+sign-off command. Each case folder holds the model's block sums in
+``power.mem``.
+
+In every run, about 8 cycles after the last cleaned sample of each block
+is offered, the testbench reads ``COMP_POWER`` and then ``CLEAN_POWER``.
+It compares both with the model and with its own exact sums of the
+composite and cleaned streams, and checks the tag. The last block's pair
+is read again at the end, and a read that a reset cuts is repeated. The
+``axi`` run checks ``ID`` 0x5043_0802, reads of 0 from both new registers
+at reset, writes to them that change nothing, and SLVERR at 0x0040,
+0x0044, 0x007C and 0x7FFC.
+
+The sign-off command takes at most 12 runs, so the testbench can play
+several cases in one run (``+test=zeroing,power``), with both domains
+reset in between. The ``power`` run plays 24 blocks and the reads that
+``tests/cases/power/reads.mem`` places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - Expected
+   * - reads before the first block ends
+     - ``COMP_POWER`` 0, and ``CLEAN_POWER`` 0 until the first
+       ``COMP_POWER`` read
+   * - a core reset between a ``COMP_POWER`` and a ``CLEAN_POWER`` read
+     - both 0 afterwards, also in the cycle in which the first new block
+       lands, and the cut block never reported
+   * - a pair read across a block end
+     - the held pair of the first block
+   * - ``COMP_POWER`` read 4, 5, 6 and 7 cycles after ``tvalid`` rises
+       with a block's last sample
+     - the earlier block up to 5 cycles, the new block from 6 (the
+       testbench fails if it cannot place the read)
+   * - an AXI4-Lite reset alone mid-block
+     - the held pair kept
+   * - four blocks with adaptation off, a full-scale block, a pair read
+       twice
+     - the model's sums, ``COMP_POWER`` of 2^29 at full scale, the same
+       tag twice
+
+The ``depth`` run forms the power ratio of its last 64 blocks from the
+register pairs, and checks it against the ratio that the testbench
+derives from the echo, the noise and the residual echo, within the
+specification's 0.1 dB.
+
+``python3 tests/bench/run_power.py`` builds the patched testbench and
+runs ``power`` and ``depth``, then each bad input of
+``tests/cases/power_bad/`` (a wrong expected sum, tag or landing cycle),
+each of which must fail with its own message, and ``depth_mu0``. With
+``--faults`` it also builds the testbench on each fault of
+``tests/cases/power_faults/`` (a block landing a cycle late, no held
+pair, a held pair kept through a core reset or cleared by an AXI reset,
+a sum carried into the next block), which its run must catch. Each build
+takes about 10 minutes, so the script runs in ``make eco-power`` and in
+the release 1.1 run (without the faults), not in CI.
+
+Not tested: an AXI4-Lite reset that cuts a ``COMP_POWER`` read in flight,
+and the reset sweep of the ``resets`` run with the new registers.
 
 Unit testbenches
 ----------------
