@@ -194,9 +194,11 @@ def check_judged(results, args):
     report = need_file(os.path.join(args.signoff, "report.json"), "sign-off report")
     with open(report) as handle:
         inputs = json.load(handle).get("inputs", {})
-    judged = {path: value for path, value in inputs.items() if path.endswith("6_final.def")}
+    # Find this layout's DEF among the inputs, since an ECO's run also reads its start DEF
+    wanted = os.path.relpath(os.path.abspath(args.def_path), ROOT)
+    judged = {path: value for path, value in inputs.items() if os.path.normpath(path) == wanted}
     if len(judged) != 1:
-        raise CheckError(f"{report} names {len(judged)} routed DEFs among its inputs, expected 1")
+        raise CheckError(f"{report} names {wanted} {len(judged)} times among its inputs, expected once")
     found = sha256(need_file(args.def_path, "routed DEF"))
     expected = next(iter(judged.values()))
     faults = [] if found == expected else [f"{args.def_path} is not the layout that the sign-off judged"]

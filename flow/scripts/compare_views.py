@@ -98,21 +98,29 @@ def compare_liberty(old_path, new_path):
         raise ViewError(f"{new_path.name}: {len(new)} tokens against {len(old)} in the reference")
     largest = 0.0
     where = "no difference"
+    area = 0.0
+    pin = ""
     context = []
     for old_token, new_token in zip(old, new):
         if isinstance(old_token, float) != isinstance(new_token, float):
             raise ViewError(f"{new_path.name}: structure differs near {' '.join(map(str, context[-6:]))}")
         if isinstance(old_token, float):
             difference = abs(new_token - old_token)
-            if difference > largest:
+
+            # Keep the cell's area apart from the timing figures
+            if context[-2:] == ["area", ":"]:
+                area = max(area, difference)
+            elif difference > largest:
                 largest = difference
-                where = " ".join(str(item) for item in context[-12:] if not isinstance(item, float))
+                where = pin + " ".join(str(item) for item in context[-12:] if not isinstance(item, float))
         else:
             if old_token != new_token:
                 raise ViewError(f"{new_path.name}: '{new_token}' against '{old_token}' near "
                                 f"{' '.join(map(str, context[-6:]))}")
+            if context[-2:] == ["pin", "("]:
+                pin = f"pin {old_token}: "
             context.append(old_token)
-    return largest, where
+    return largest, where, area
 
 
 def main():
@@ -141,8 +149,8 @@ def main():
         for name in libraries:
             if not (views / name).is_file():
                 raise ViewError(f"no {name} in {views}")
-            largest, where = compare_liberty(reference / name, views / name)
-            lines.append(f"{name}: largest difference {largest:.6g} ({where})")
+            largest, where, area = compare_liberty(reference / name, views / name)
+            lines.append(f"{name}: largest difference {largest:.6g} ({where}), cell area {area:.6g} apart")
             print(f"compare_views: {lines[-1]}", flush=True)
     except (OSError, ViewError) as error:
         faults.append(str(error))

@@ -202,8 +202,11 @@ def test_judged_layout(platform, tmp_path, matching):
         digest = hashlib.sha256(handle.read()).hexdigest()
     signoff = tmp_path / "signoff"
     signoff.mkdir()
+    # Name the layout as the sign-off report does, beside an ECO's start DEF
+    judged_key = os.path.relpath(os.path.abspath(case), ROOT)
     (signoff / "report.json").write_text(
-        '{"inputs": {"build/shamal_pcc/6_final.def": "%s"}}' % (digest if matching else "0" * 64))
+        '{"inputs": {"build/shamal_pcc/6_final.def": "%s", "%s": "%s"}}'
+        % ("1" * 64, judged_key, digest if matching else "0" * 64))
     views = tmp_path / "views"
     views.mkdir()
     arguments = ["--views", str(views), "--def", case, "--signoff", str(signoff), "--only", "judged",
