@@ -255,7 +255,7 @@ timing: the AXI4-Lite write data's setup at ss by up to 0.933 ns. The
 comparison script first took the cell area as the largest figure, and now
 reports it apart. Before it, ``flow/scripts/check_views.py`` read
 release 1.1's views back against the ECO layout and run 22's sign-off
-run and passed in 592 s: the abstract's 241 pins equal the DEF, the 11
+run and passed (591 s with the comparison): the abstract's 241 pins equal the DEF, the 11
 SRAM outlines are covered and the 835 reserved tracks open outside them,
 port slacks through the views are within 1.3 ps of the layout's at every
 corner (410 each), clock insertion within 0.9 ps, both modes' SDC equal,
