@@ -234,8 +234,29 @@ Bench runs are named by their ``+test=`` argument (see
      - major
      - The monitor registers the sample's place in the block (first and
        last) when ``err_valid`` is set, so the adder starts at local
-       registers. The cycle behaviour is unchanged. The late squarer
-       clock remains and sets the skew (release 1.1 record).
+       registers. The cycle behaviour is unchanged.
      - every bench run's block sums on the patched RTL, the ECO flow's
        timing and the sign-off slack check, and ``checks/clock_report.py``
        on the ECO layout (release 1.1 record)
+   * - DR-25
+     - With the select ahead of the squarer, the path from the
+       monitor's step register and the canceller's registers through the
+       squarer took the whole cycle at ss and closed only with the
+       squarer's registers clocked 0.2 ns late, which took the skew to
+       0.680 ns (run 22). Picked by AND-OR of the step bits with no
+       operand register, the squarer was 7.8 ns deep and missed by 1.3 ns.
+       The block registers' single gate had 62 registers and the latest
+       new tree.
+     - major
+     - An operand register takes each component in the cycle before its
+       square, the first in the cycle of ``err_valid``, so the squarer
+       starts at a register beside it. The sums are added a cycle later
+       and the block registers take the cleaned sum from the adder, so
+       they still change at the edge that ends cycle ``t + 5``. The
+       block registers have one gate for each sum, no new register is
+       clocked late on purpose, and each new gate drives its registers
+       itself (ECO rounds 13 to 16 in run 23's record).
+     - bench runs ``power`` (reads against the block end) and ``depth``
+       on the patched RTL, the ECO flow's timing, the sign-off slack check
+       and ``checks/clock_report.py`` on the ECO layout (release 1.1
+       record)

@@ -371,15 +371,16 @@ The monitor works in the slot after each cleaned sample. Let cycle ``t``
 be the cycle in which ``m_axis_clean_tvalid`` rises for sample ``n``. The
 composite register of the canceller then holds ``d[n]`` and the output
 register holds ``e[n]``, and both keep them for at least 30 more cycles,
-because composites are accepted 32 cycles apart. One 12-bit squarer takes
-``d_I``, ``d_Q``, ``e_I`` and ``e_Q`` in cycles ``t`` to ``t + 3`` and
-registers each square. One 30-bit adder adds the squares into the
-composite sum in cycles ``t + 1`` and ``t + 2`` and into the cleaned sum
-in cycles ``t + 3`` and ``t + 4``. The first sample of a block
-(``n mod 64 = 0``) loads its square instead of adding it. For the last
-sample of block ``b`` (``n = 64b + 63``), the block registers take both
-sums of block ``b`` and the next tag at the rising edge that ends cycle
-``t + 5``. A register read performed in the core domain in cycle ``t + 5``
+because composites are accepted 32 cycles apart. An operand register
+takes ``d_I``, ``d_Q``, ``e_I`` and ``e_Q`` in cycles ``t`` to ``t + 3``,
+and one 12-bit squarer squares each in the next cycle and registers the
+square. One 30-bit adder adds the squares into the composite sum in
+cycles ``t + 2`` and ``t + 3`` and into the cleaned sum in cycles
+``t + 4`` and ``t + 5``. The first sample of a block (``n mod 64 = 0``)
+loads its square instead of adding it. For the last sample of block ``b``
+(``n = 64b + 63``), the block registers take both sums of block ``b``
+(the cleaned one from the adder as it completes it) and the next tag at
+the rising edge that ends cycle ``t + 5``. A register read performed in the core domain in cycle ``t + 5``
 or earlier returns block ``b - 1``, and from cycle ``t + 6`` block ``b``.
 Every path of the monitor is timed in one cycle. The register file holds
 the cleaned sum and tag of the block that a ``COMP_POWER`` read returns,

@@ -22,7 +22,7 @@ diff -ruN a/rtl/pcc_canceller.sv b/rtl/pcc_canceller.sv
 diff -ruN a/rtl/pcc_power_monitor.sv b/rtl/pcc_power_monitor.sv
 --- a/rtl/pcc_power_monitor.sv
 +++ b/rtl/pcc_power_monitor.sv
-@@ -0,0 +1,148 @@
+@@ -0,0 +1,183 @@
 +// Block power monitor
 +module pcc_power_monitor (
 +  input  logic        clk,
@@ -67,11 +67,13 @@ diff -ruN a/rtl/pcc_power_monitor.sv b/rtl/pcc_power_monitor.sv
 +    end
 +  end
 +
-+  // Square one component a cycle
++  // Register the component to square
++  // The squarer then starts at a register beside it and has the whole cycle, while the select and the
++  // wires from the canceller have a cycle of their own. The first component is taken in the cycle of
++  // err_valid, so the sums end in the same cycles as with no operand register.
 +  logic [11:0] pick;
-+  logic [22:0] product;
-+  logic [22:0] square;
-+  logic        square_clk;
++  logic [11:0] operand;
++  logic        operand_clk;
 +
 +  always_comb begin
 +    if (err_valid) begin
@@ -85,23 +87,39 @@ diff -ruN a/rtl/pcc_power_monitor.sv b/rtl/pcc_power_monitor.sv
 +    end
 +  end
 +
-+  assign product = 23'($signed(pick) * $signed(pick));
-+
-+  pcc_clock_gate u_square_gate (
++  pcc_clock_gate u_operand_gate (
 +    .clk         (clk),
 +    .enable      (err_valid || phase[0] || phase[1] || phase[2]),
 +    .test_enable (scan_en),
-+    .gated_clk   (square_clk)
++    .gated_clk   (operand_clk)
 +  );
 +
 +  // Keep the sample's place in the block beside the sums
 +  // The canceller's index register lies far from here, and read directly it would sit ahead of the adder.
-+  always_ff @(posedge square_clk) begin
-+    square <= product;
++  always_ff @(posedge operand_clk) begin
++    operand <= pick;
 +    if (err_valid) begin
 +      first <= err_idx[5:0] == 6'd0;
 +      last <= err_idx[5:0] == 6'd63;
 +    end
++  end
++
++  // Square one component a cycle
++  logic [22:0] product;
++  logic [22:0] square;
++  logic        square_clk;
++
++  assign product = 23'($signed(operand) * $signed(operand));
++
++  pcc_clock_gate u_square_gate (
++    .clk         (clk),
++    .enable      (phase[0] || phase[1] || phase[2] || phase[3]),
++    .test_enable (scan_en),
++    .gated_clk   (square_clk)
++  );
++
++  always_ff @(posedge square_clk) begin
++    square <= product;
 +  end
 +
 +  // Add it to the block's sums
@@ -114,9 +132,9 @@ diff -ruN a/rtl/pcc_power_monitor.sv b/rtl/pcc_power_monitor.sv
 +  logic        clean_sum_clk;
 +
 +  always_comb begin
-+    if ((phase[0] || phase[2]) && first) begin
++    if ((phase[1] || phase[3]) && first) begin
 +      addend = 30'd0;
-+    end else if (phase[0] || phase[1]) begin
++    end else if (phase[1] || phase[2]) begin
 +      addend = comp_sum;
 +    end else begin
 +      addend = clean_sum;
@@ -127,7 +145,7 @@ diff -ruN a/rtl/pcc_power_monitor.sv b/rtl/pcc_power_monitor.sv
 +
 +  pcc_clock_gate u_comp_sum_gate (
 +    .clk         (clk),
-+    .enable      (phase[0] || phase[1]),
++    .enable      (phase[1] || phase[2]),
 +    .test_enable (scan_en),
 +    .gated_clk   (comp_sum_clk)
 +  );
@@ -138,7 +156,7 @@ diff -ruN a/rtl/pcc_power_monitor.sv b/rtl/pcc_power_monitor.sv
 +
 +  pcc_clock_gate u_clean_sum_gate (
 +    .clk         (clk),
-+    .enable      (phase[2] || phase[3]),
++    .enable      (phase[3] || phase[4]),
 +    .test_enable (scan_en),
 +    .gated_clk   (clean_sum_clk)
 +  );
@@ -148,25 +166,42 @@ diff -ruN a/rtl/pcc_power_monitor.sv b/rtl/pcc_power_monitor.sv
 +  end
 +
 +  // Report both sums at the block's end
-+  // The tag counts reported blocks 1, 2, 3, 1, ... and reads 0 until the first block after a core reset.
-+  logic block_clk;
++  // The block registers load in the cycle of the last cleaned square's addition, the cleaned sum from the
++  // adder and the composite sum, which is whole two cycles before. The tag counts reported blocks 1, 2,
++  // 3, 1, ... and reads 0 until the first block after a core reset. The registers of each sum have a
++  // clock gate of their own, as the running sums do, so that each gate's tree stays as shallow as theirs.
++  logic block_comp_clk;
++  logic block_clean_clk;
 +
 +  pcc_clock_gate u_block_gate (
 +    .clk         (clk),
 +    .enable      ((phase[4] && last) || !rst_n),
 +    .test_enable (scan_en),
-+    .gated_clk   (block_clk)
++    .gated_clk   (block_comp_clk)
 +  );
 +
-+  always_ff @(posedge block_clk or negedge rst_n) begin
++  always_ff @(posedge block_comp_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      block_tag <= 2'd0;
 +      comp_power <= 30'd0;
-+      clean_power <= 30'd0;
 +    end else begin
 +      block_tag <= block_tag == 2'd3 ? 2'd1 : block_tag + 2'd1;
 +      comp_power <= comp_sum;
-+      clean_power <= clean_sum;
++    end
++  end
++
++  pcc_clock_gate u_block_clean_gate (
++    .clk         (clk),
++    .enable      ((phase[4] && last) || !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (block_clean_clk)
++  );
++
++  always_ff @(posedge block_clean_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      clean_power <= 30'd0;
++    end else begin
++      clean_power <= total;
 +    end
 +  end
 +
