@@ -68,8 +68,10 @@ The ECO steps then run on release 1.0's ``6_final.odb``:
    to the nearest net that carries its value, sweeps the gates that drive
    nothing any more, and takes the wires off every net whose pins changed.
 #. ``flow/eco1_place.tcl`` places and legalizes the new cells around the
-   locked ones, builds a clock tree under each new clock gate with the
-   main flow's settings, and feeds each gate through a buffer of its own
+   locked ones and draws each new gate's registers together. A new gate
+   with at most 40 registers (every gate of this ECO) drives them itself
+   as a ``sdlclkp_4``; a larger one would get a clock tree with the main
+   flow's settings. Each gate takes its clock through a buffer of its own
    from a nearby release clock net, chosen to bring its registers near the
    release registers' mean arrival. ``flow/eco1_scan.tcl`` then inserts the
    new flops into the eight chains as segments, and cuts the chains again
@@ -77,11 +79,15 @@ The ECO steps then run on release 1.0's ``6_final.odb``:
 #. ``flow/eco1_route.tcl`` takes the wires off every signal net but the
    clock trees' and routes them again, since routing only the changed nets
    left global-route overflow where the lanes' buses meet the canceller and
-   557 router violations. It repairs on the global routes, routes in
-   detail, runs the clock-stub and antenna rounds, and repairs timing on
-   the extracted wires. The release cells may gain buffers on their nets
-   but are never sized or removed. Every release cell is set PLACED again
-   at the end.
+   557 router violations. It repairs the new cells' nets on the global
+   routes, routes in detail, runs the clock-stub and antenna rounds, and
+   repairs timing on the extracted wires. The nets that join only release
+   cells are kept from the repair on the global routes, whose estimates
+   had it add about 280 cells to them that the routed wires did not need
+   (ECO rounds 7 and 12 in run 23's record); only the repair on extracted
+   wires may buffer them. The release cells
+   are never sized or removed. Every release cell is set PLACED again at
+   the end.
 #. Release 1.0's ``flow/finish.tcl`` fills, extracts and writes the final
    reports, and the GDS is merged as for release 1.0.
 

@@ -73,14 +73,28 @@ foreach inst [$block getInsts] {
     lappend new_gates $inst
   }
 }
-set gated_nets [lmap gate $new_gates {[[$gate findITerm GCLK] getNet] getName}]
-puts "eco place: trees under [llength $new_gates] new clock gates"
+# A gate with few registers, drawn together above, drives them itself as a stronger cell: a tree of two
+# levels under such a gate made its registers the latest of the ECO layout.
+set gated_nets {}
+set direct 0
+foreach gate $new_gates {
+  set sinks [llength [[[$gate findITerm GCLK] getNet] getITerms]]
+  if {$sinks - 1 <= $eco_gate_drive_limit} {
+    $gate swapMaster [[ord::get_db] findMaster $eco_gate_cell]
+    incr direct
+  } else {
+    lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+}
+puts "eco place: $direct new clock gates drive their registers, trees under [llength $gated_nets]"
 estimate_parasitics -placement
-tree_begin
-clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_slew -apply_ndr none \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -buf_list $cts_buffers -clk_nets [get_nets $gated_nets] {*}$cts_tool_options
-tree_end
+if {[llength $gated_nets]} {
+  tree_begin
+  clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_slew -apply_ndr none \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -buf_list $cts_buffers -clk_nets [get_nets $gated_nets] {*}$cts_tool_options
+  tree_end
+}
 detailed_placement
 
 # Mean clock arrival of some clock pins
@@ -148,10 +162,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Feed buffer of a new gate
-proc feed_buffer {gate} {
+# Pin of a new gate's feed that the release clock net drives: the feed buffer's input, or with a direct
+# feed the gate's own clock pin
+proc feed_pin {gate} {
+  global eco_feed_direct
+  if {$eco_feed_direct} { return [$gate findITerm CLK] }
   foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] findITerm A] }
   }
   error "eco place: no feed buffer ahead of [$gate getName]"
 }
@@ -175,28 +192,36 @@ proc feed_point {net cell} {
 }
 
 # Feed of each new gate
-# Each new gate takes its clock through a buffer of its own beside a pin of the release clock net that
-# feeds it, so that the release net carries one more pin and no long wire. Hung on the nets directly, the
-# wire to the phase gate made the release registers behind its net 0.19 ns later and broke the skew
-# limit. A gate whose registers then come out later than their aim by more than half a step takes the
-# clock from the feed of a release gate within reach instead. The feeds are ranked by the arrival that
-# they promise, and the first few are tried, since the wire to a farther feed adds its own delay.
+# Each new gate takes its clock beside a pin of the release clock net that feeds it, so that the release
+# net carries one more pin and no long wire. Hung on the nets directly from the gate's place among its
+# registers, the wire to the phase gate made the release registers behind its net 0.19 ns later and
+# broke the skew limit. So either a buffer of its own stands beside that pin, or, with a direct feed,
+# the gate itself moves there and its tree carries the clock to the registers; the direct feed saves the
+# buffer's delay and its long wire, which made the new trees of release 1.1's first layout the latest.
+# A gate whose registers then come out later than their aim by more than half a step takes the clock
+# from a release gate within reach instead. The feeds are ranked by the arrival that they promise, and
+# the first few are tried, since the wire to a farther feed adds its own delay.
 set reach [expr {round($eco_feed_reach * $dbu)}]
 set feeds {}
 foreach gate $new_gates {
   set feed [[$gate findITerm CLK] getNet]
   lappend feeds $feed
-  insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $eco_feed_cell \
-    -buffer_name eco1_clock_feed -net_name eco1_clock_feed -location [feed_point $feed $gate]
+  if {$eco_feed_direct} {
+    lassign [feed_point $feed $gate] x y
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  } else {
+    insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $eco_feed_cell \
+      -buffer_name eco1_clock_feed -net_name eco1_clock_feed -location [feed_point $feed $gate]
+  }
 }
 estimate_parasitics -placement
 foreach gate $new_gates {
   set sinks [gate_sinks $gate]
-  set buffer [feed_buffer $gate]
-  set iterm [$buffer findITerm A]
+  set iterm [feed_pin $gate]
+  set mover [$iterm getInst]
   set aim [gate_aim $gate]
   if {[mean_arrival $sinks] - $aim <= $clock_balance_step / 2} continue
-  set own [expr {[mean_arrival $sinks] - [pin_arrival $buffer A]}]
+  set own [expr {[mean_arrival $sinks] - [pin_arrival $mover [[$iterm getMTerm] getName]]}]
   lassign [$gate getLocation] x y
   set ranked {}
   foreach other $release_gates {
@@ -204,13 +229,13 @@ foreach gate $new_gates {
     if {abs($other_x - $x) + abs($other_y - $y) > $reach} continue
     lappend ranked [list [expr {abs([pin_arrival $other CLK] + $own - $aim)}] [[$other findITerm CLK] getNet] $other]
   }
-  set best [list [$iterm getNet] [$buffer getLocation]]
+  set best [list [$iterm getNet] [$mover getLocation]]
   set best_miss [expr {abs([mean_arrival $sinks] - $aim)}]
   foreach entry [lrange [lsort -real -index 0 [lsort -unique -index 1 $ranked]] 0 [expr {$eco_feed_tries - 1}]] {
     lassign $entry promise net other
     $iterm disconnect
     $iterm connect $net
-    $buffer setLocation {*}[$other getLocation]
+    $mover setLocation {*}[$other getLocation]
     estimate_parasitics -placement
     set miss [expr {abs([mean_arrival $sinks] - $aim)}]
     if {$miss < $best_miss} {
@@ -221,7 +246,7 @@ foreach gate $new_gates {
   lassign $best net location
   $iterm disconnect
   $iterm connect $net
-  $buffer setLocation {*}$location
+  $mover setLocation {*}$location
   lappend feeds $net
   estimate_parasitics -placement
   puts "eco place: [$gate getName] takes the clock from [$net getName]"
@@ -229,15 +254,16 @@ foreach gate $new_gates {
 
 # Delay each new gate's tree to its aim
 # A new tree that comes out earlier than its aim by more than half a step gets delay cells ahead of its
-# feed buffer, as the main flow pads its trees.
+# feed, as the main flow pads its trees.
 set pads 0
 foreach gate $new_gates {
   set sinks [gate_sinks $gate]
   for {set step 0} {$step < $clock_balance_limit} {incr step} {
     if {[gate_aim $gate] - [mean_arrival $sinks] < $clock_balance_step / 2} break
-    set buffer [feed_buffer $gate]
-    lassign [$buffer getLocation] x y
-    insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell $clock_balance_cell \
+    set iterm [feed_pin $gate]
+    set mover [$iterm getInst]
+    lassign [$mover getLocation] x y
+    insert_buffer -load_pins [get_pins [$mover getName]/[[$iterm getMTerm] getName]] -buffer_cell $clock_balance_cell \
       -buffer_name eco1_clock_delay -net_name eco1_clock_delay -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr pads
     estimate_parasitics -placement

@@ -97,12 +97,36 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Nets that join only release cells and ports
+proc release_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set release 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getPlacementStatus] ne "LOCKED"} {
+        set release 0
+        break
+      }
+    }
+    if {$release} { lappend nets $net }
+  }
+  return $nets
+}
+
 # Repair on the global routes
-# Only the new cells are sized; the release cells' nets may get buffers.
+# Only the new cells are sized. The global routes of the release nets are estimates: on them the repair
+# added about 280 cells to release nets whose routed wires needed nothing, so with the ECO setting the
+# release nets are kept as well, and only the repair on extracted wires buffers a release net.
 keep_release_cells 1
+set kept_nets {}
+if {$eco_global_repair_release_nets == 0} { set kept_nets [release_nets $block] }
+foreach net $kept_nets { $net setDoNotTouch 1 }
+puts "eco route: [llength $kept_nets] release nets kept from the repair on the global routes"
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+foreach net $kept_nets { $net setDoNotTouch 0 }
 keep_release_cells 0
 detailed_placement
 check_placement -verbose

@@ -15,23 +15,26 @@ set eco_changed_pins {
 set eco_gather_share 0.7
 
 # Clock
+# A new clock gate with at most this many registers drives them itself, as this cell, with no tree.
+set eco_gate_drive_limit 40
+set eco_gate_cell sky130_fd_sc_hd__sdlclkp_4
 # A new clock gate may take the clock from a release gate this far away, in microns.
 set eco_feed_reach 300.0
 set eco_feed_tries 8
 set eco_feed_cell sky130_fd_sc_hd__clkbuf_4
-# New registers are clocked at the release registers' mean arrival, but for these gates' registers, which
-# are clocked this much later or earlier, in ns. The squarer is the deepest new logic, on paths from the
-# phase register and the canceller's registers, while the registers behind it have time to spare. The
-# offsets trade the squarer's setup slack against the skew limit, since the release sinks start at about
-# 3.17 ns at ss.
-set eco_clock_offsets {
-  u_power.u_square_gate.u_cell 0.2
-  u_power.u_comp_sum_gate.u_cell 0.15
-  u_power.u_clean_sum_gate.u_cell 0.15
-  u_power.u_phase_gate.u_cell -0.1
-}
+# 1 moves each new gate beside its feed and hangs it on the release net, 0 puts a feed buffer there; the
+# direct feed left the block sums 0.14 ns short (ECO round 15).
+set eco_feed_direct 0
+# New registers are clocked at the release registers' mean arrival, but for the registers of the gates
+# named here, which are clocked this much later or earlier, in ns. The monitor's squarer starts at an
+# operand register of its own, and its paths close with every new register at the mean, so the list is
+# empty.
+set eco_clock_offsets {}
 
 # Routing
+# 1 lets the repair on the global routes buffer nets that join only release cells; 0 leaves them to the
+# repair on extracted wires.
+set eco_global_repair_release_nets 0
 # Rounds of the repair on extracted wires: the main flow's three left the new sums 0.05 ns short.
 set eco_repair_rounds 5
 
