@@ -3,10 +3,26 @@
 SIGNOFF_CONFIG := signoff/shamal_pcc.toml
 CI_OUT := build/ci
 
-.PHONY: ci ci-tests ci-function ci-layout ci-eco1
+# Cores of the sign-off command's function checks, which run beside the flow's 8 threads
+CI_FUNCTION_CORES := 6
 
-ci: ci-tests ci-function ci-layout ci-eco1
+.PHONY: ci ci-tests ci-lanes ci-function-lane ci-layout-lane ci-function ci-layout ci-eco1-function ci-eco1
+
+# The tests and the patched RTL first, then two lanes side by side: the sign-off command's function
+# checks of both releases, and the flow with the ECO stage on its routed database. Each lane's output is
+# shown when it ends.
+ci: ci-tests
+	$(MAKE) --no-print-directory eco-rtl
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-lanes
 	@echo "ci: all steps passed"
+
+ci-lanes: ci-function-lane ci-layout-lane
+
+ci-function-lane:
+	$(MAKE) --no-print-directory -j 1 ci-function ci-eco1-function
+
+ci-layout-lane:
+	$(MAKE) --no-print-directory -j 1 ci-layout ci-eco1
 
 # Model, own scripts and unit benches
 ci-tests:
@@ -21,7 +37,7 @@ ci-tests:
 # Lock, design, bench, mutants and coverage by the sign-off command
 ci-function:
 	@echo "ci: sign-off lock, design, bench, mutants and coverage"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function -j $(CI_FUNCTION_CORES)
 
 # Full-size flow through detailed routing, its checks and the equivalence check
 ci-layout: place
@@ -34,12 +50,14 @@ ci-layout: place
 	@echo "ci: equivalence of the synthesized netlist with the RTL, and of the routed netlist with it"
 	$(MAKE) equiv equiv-routed
 
-# Release 1.1: lock, design and bench of the ECO configuration, then the ECO stage on the database that
-# this run routed, with the same gate and the equivalence of the ECO netlist with the patched RTL's
-ci-eco1: ci-layout
+# Release 1.1: lock, design and bench of the ECO configuration on the patched RTL and bench
+ci-eco1-function:
 	@echo "ci: release 1.1, sign-off lock, design and bench on the patched RTL"
-	$(MAKE) eco-rtl
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(CI_OUT)/eco1_function
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(CI_OUT)/eco1_function -j $(CI_FUNCTION_CORES)
+
+# Release 1.1: the ECO stage on the database that this run routed, with the same gate and the
+# equivalence of the ECO netlist with the patched RTL's
+ci-eco1: ci-layout
 	@echo "ci: release 1.1, ECO stage on this run's routed database"
 	$(MAKE) eco-gds
 	openroad -python -exit checks/route_gate.py $(ECO)/6_final.def --results $(ECO)
