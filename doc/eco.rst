@@ -68,12 +68,13 @@ The ECO steps then run on release 1.0's ``6_final.odb``:
    to the nearest net that carries its value, sweeps the gates that drive
    nothing any more, and takes the wires off every net whose pins changed.
 #. ``flow/eco1_place.tcl`` places and legalizes the new cells around the
-   locked ones and draws each new gate's registers together. A new gate
-   with at most 40 registers (every gate of this ECO) drives them itself
-   as a ``sdlclkp_4``; a larger one would get a clock tree with the main
-   flow's settings. Each gate takes its clock through a buffer of its own
-   from a nearby release clock net, chosen to bring its registers near the
-   release registers' mean arrival. ``flow/eco1_scan.tcl`` then inserts the
+   locked ones, draws each new gate's registers together, and builds a
+   clock tree under each new gate with the main flow's settings. (A
+   setting lets a gate with few registers drive them itself; it met the
+   skew limit but broke the clock-pin slew limit, and is off.) Each gate
+   takes its clock through a buffer of its own from a nearby release clock
+   net, chosen to bring its registers near the release registers' mean
+   arrival. ``flow/eco1_scan.tcl`` then inserts the
    new flops into the eight chains as segments, and cuts the chains again
    so that no two differ by more than one flop.
 #. ``flow/eco1_route.tcl`` takes the wires off every signal net but the

@@ -16,7 +16,9 @@ set eco_gather_share 0.7
 
 # Clock
 # A new clock gate with at most this many registers drives them itself, as this cell, with no tree.
-set eco_gate_drive_limit 40
+# Driven so, 30 registers had a clock slew of 452 ps at tt against the sign-off command's 150 ps, although
+# the skew then passed (ECO round 16), so every new gate gets a tree.
+set eco_gate_drive_limit 0
 set eco_gate_cell sky130_fd_sc_hd__sdlclkp_4
 # A new clock gate may take the clock from a release gate this far away, in microns.
 set eco_feed_reach 300.0

@@ -17,7 +17,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # ECO layout, and change only when the patch or the ECO flow changes. Antenna diodes are left out, since
 # the frozen check does not count them.
 except = [
-  "u_power.*", "u_regs.held_clean_power*", "u_regs.u_held_gate*", "eco1_clock_feed*",
+  "u_power.*", "u_regs.held_clean_power*", "u_regs.u_held_gate*", "clkbuf_*eco1_*", "eco1_clock_feed*",
   "_30157_", "_30343_", "_30346_", "_30347_", "_30348_",
   "_30349_", "_30350_", "_30352_", "_30353_", "_30354_", "_30355_", "_30356_", "_30357_", "_30358_",
   "_30359_", "_30360_", "_30361_", "_30362_", "_30366_", "_30367_", "_30388_", "_30389_", "_30390_",
@@ -63,7 +63,7 @@ except = [
   "rebuffer8488", "rebuffer9364", "rebuffer9426", "rebuffer9455", "rebuffer9463", "rebuffer9465",
   "rebuffer9466"
 ]
-reason = "the ECO adds the power monitor's flops, its clock gates, the held register of CLEAN_POWER and the feed buffers of those gates to the clock tree, and removes the release gates, repair buffers and antenna buffers that drove only the register file's old read select or the sweep left without a load, and the scan link buffers where the chains are cut again"
+reason = "the ECO adds the power monitor's flops, its clock gates, the held register of CLEAN_POWER and the trees and feed buffers under those gates to the clock tree, and removes the release gates, repair buffers and antenna buffers that drove only the register file's old read select or the sweep left without a load, and the scan link buffers where the chains are cut again"
 
 # Goals of the ECO on the frozen figures: no release 1.0 cell moved, and the cells added within the
 # review's estimate of the change (design review finding DR-20)
