@@ -71,10 +71,15 @@ The ECO steps then run on release 1.0's ``6_final.odb``:
    locked ones, draws each new gate's registers together, and builds a
    clock tree under each new gate with the main flow's settings. (A
    setting lets a gate with few registers drive them itself; it met the
-   skew limit but broke the clock-pin slew limit, and is off.) Each gate
-   takes its clock through a buffer of its own from a nearby release clock
-   net, chosen to bring its registers near the release registers' mean
-   arrival. ``flow/eco1_scan.tcl`` then inserts the
+   skew limit but broke the clock-pin slew limit, and is off.) Every new
+   gate is an ``sdlclkp_4``. Each gate takes its clock through a
+   ``clkbuf_8`` of its own from a nearby release clock net, chosen to bring
+   its registers near the release registers' mean arrival. The operand
+   register's gate aims 0.15 ns earlier, and the two running sums' gates
+   0.15 ns later, which delay cells ahead of their feeds give: the
+   monitor's deepest paths run from the operand and phase registers
+   through the squarer and an adder to the sums. ``flow/eco1_scan.tcl``
+   then inserts the
    new flops into the eight chains as segments, and cuts the chains again
    so that no two differ by more than one flop.
 #. ``flow/eco1_route.tcl`` takes the wires off every signal net but the

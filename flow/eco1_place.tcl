@@ -73,14 +73,15 @@ foreach inst [$block getInsts] {
     lappend new_gates $inst
   }
 }
-# A gate with few registers, drawn together above, drives them itself as a stronger cell: a tree of two
-# levels under such a gate made its registers the latest of the ECO layout.
+# Every new gate is the ECO settings' gate cell, stronger than the one that synthesis maps: the wire to the
+# root of its tree then takes a sharper edge. A gate with few registers, drawn together above, drives them
+# itself: a tree of two levels under such a gate made its registers the latest of the ECO layout.
 set gated_nets {}
 set direct 0
 foreach gate $new_gates {
+  $gate swapMaster [[ord::get_db] findMaster $eco_gate_cell]
   set sinks [llength [[[$gate findITerm GCLK] getNet] getITerms]]
   if {$sinks - 1 <= $eco_gate_drive_limit} {
-    $gate swapMaster [[ord::get_db] findMaster $eco_gate_cell]
     incr direct
   } else {
     lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
@@ -219,7 +220,9 @@ foreach gate $new_gates {
   set sinks [gate_sinks $gate]
   set iterm [feed_pin $gate]
   set mover [$iterm getInst]
-  set aim [gate_aim $gate]
+  # A gate whose registers are to be clocked late takes the feed nearest the release mean, and the delay
+  # cells below bring it to its aim: the feeds are far apart in arrival, while a delay cell is one step.
+  set aim [expr {min([gate_aim $gate], $release_mean)}]
   if {[mean_arrival $sinks] - $aim <= $clock_balance_step / 2} continue
   set own [expr {[mean_arrival $sinks] - [pin_arrival $mover [[$iterm getMTerm] getName]]}]
   lassign [$gate getLocation] x y

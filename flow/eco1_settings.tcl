@@ -19,19 +19,27 @@ set eco_gather_share 0.7
 # Driven so, 30 registers had a clock slew of 452 ps at tt against the sign-off command's 150 ps, although
 # the skew then passed (ECO round 16), so every new gate gets a tree.
 set eco_gate_drive_limit 0
+# Cell of every new clock gate. Synthesis maps the gates to sdlclkp_2, which gave the cleaned sum's gate
+# 0.48 ns at ss into the wire to its tree's root (run 23).
 set eco_gate_cell sky130_fd_sc_hd__sdlclkp_4
 # A new clock gate may take the clock from a release gate this far away, in microns.
 set eco_feed_reach 300.0
 set eco_feed_tries 8
-set eco_feed_cell sky130_fd_sc_hd__clkbuf_4
+# Cell of the feed buffer beside the release clock net. A clkbuf_4 took 0.41 to 0.45 ns at ss into the
+# wire to its gate, with a 0.22 to 0.28 ns edge (run 23).
+set eco_feed_cell sky130_fd_sc_hd__clkbuf_8
 # 1 moves each new gate beside its feed and hangs it on the release net, 0 puts a feed buffer there; the
 # direct feed left the block sums 0.14 ns short (ECO round 15).
 set eco_feed_direct 0
 # New registers are clocked at the release registers' mean arrival, but for the registers of the gates
-# named here, which are clocked this much later or earlier, in ns. The monitor's squarer starts at an
-# operand register of its own, and its paths close with every new register at the mean, so the list is
-# empty.
-set eco_clock_offsets {}
+# named here, which are clocked this much later or earlier, in ns. The monitor's deepest paths run from
+# its operand register through the squarer and an adder to the two sums and the cleaned block sum (8.5 ns
+# at ss), so the operand register is clocked early and the two running sums late.
+set eco_clock_offsets {
+  u_power.u_operand_gate.u_cell -0.15
+  u_power.u_comp_sum_gate.u_cell 0.15
+  u_power.u_clean_sum_gate.u_cell 0.15
+}
 
 # Routing
 # 1 lets the repair on the global routes buffer nets that join only release cells; 0 leaves them to the
