@@ -9,7 +9,10 @@ gds = "build/eco1/6_final.gds"
 
 # Release 1.0's routed layout is the ECO's start
 # The ECO keeps the ports, pin shapes and order, outline, the place of every release 1.0 cell and the clock
-# tree. Its new clock gates and flops join the tree as sinks.
+# tree. Its new clock gates and flops join the tree as sinks, and the cells that clock them are new cells of
+# the tree: the trees under the new gates (clkbuf_*eco1_*), the buffers that feed the gates from release
+# clock nets (eco1_clock_feed*) and the delay cells that bring a gate's registers to their aim
+# (eco1_clock_delay*).
 [frozen]
 start = "build/shamal_pcc/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -17,7 +20,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # ECO layout, and change only when the patch or the ECO flow changes. Antenna diodes are left out, since
 # the frozen check does not count them.
 except = [
-  "u_power.*", "u_regs.held_clean_power*", "u_regs.u_held_gate*", "clkbuf_*eco1_*", "eco1_clock_feed*",
+  "u_power.*", "u_regs.held_clean_power*", "u_regs.u_held_gate*", "clkbuf_*eco1_*", "eco1_clock_feed*", "eco1_clock_delay*",
   "_30157_", "_30343_", "_30346_", "_30347_", "_30348_",
   "_30349_", "_30350_", "_30352_", "_30353_", "_30354_", "_30355_", "_30356_", "_30357_", "_30358_",
   "_30359_", "_30360_", "_30361_", "_30362_", "_30366_", "_30367_", "_30388_", "_30389_", "_30390_",
