@@ -253,9 +253,11 @@ Bench runs are named by their ``+test=`` argument (see
        starts at a register beside it. The sums are added a cycle later
        and the block registers take the cleaned sum from the adder, so
        they still change at the edge that ends cycle ``t + 5``. The
-       block registers have one gate for each sum, and no new register
-       is clocked late on purpose (ECO rounds 13 to 16 in run 23's
-       record).
+       block registers have one gate for each sum. The ECO clocks the
+       operand register's gate 0.15 ns before the release registers' mean
+       and the running sums' gates 0.15 ns after it, within the skew
+       limit (ECO rounds 13 to 16 in run 23's record, 17 to 20 in run
+       25's).
      - bench runs ``power`` (reads against the block end) and ``depth``
        on the patched RTL, the ECO flow's timing, the sign-off slack check
        and ``checks/clock_report.py`` on the ECO layout (release 1.1

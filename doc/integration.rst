@@ -750,32 +750,32 @@ Release 1.1 adds the block power monitor as an ECO on release 1.0's
 layout (*Shamal-PCC release 1.1 ECO*). The outline, the ports, their pin
 shapes and order and the place of every release 1.0 cell are unchanged,
 and the abstract equals release 1.0's: ``flow/scripts/compare_views.py``
-found the same size, 241 pins and 2,292 obstruction lines in run 23. The
+found the same size, 241 pins and 2,292 obstruction lines in run 25. The
 registers 0x0038 and 0x003C and ``ID`` version 2 are described in
 *Shamal-PCC interface*.
 
 The ECO routed every signal net again, so the port timing moved. The
-timing views of run 23 differ from release 1.0's as follows (the cell
-area grew by 18,063 um2 in each):
+timing views of run 25 differ from release 1.0's as follows (the cell
+area grew by 17,433 um2 in each):
 
-.. list-table:: Largest difference of each Liberty view from release 1.0's (run 23)
+.. list-table:: Largest difference of each Liberty view from release 1.0's (run 25)
    :header-rows: 1
 
    * - View
      - Largest difference
      - Where
    * - ``shamal_pcc_ss_100C_1v60.lib`` and ``_early``
-     - 0.851 ns
+     - 0.769 ns
      - setup of ``scan_in[2]``
    * - ``shamal_pcc_tt_025C_1v80.lib`` and ``_early``
-     - 0.428 ns
-     - setup of ``s_axil_wdata[5]``
+     - 0.401 ns
+     - setup of ``scan_in[2]``
    * - ``shamal_pcc_ff_n40C_1v95.lib`` and ``_early``
-     - 0.269 ns
-     - setup of ``s_axil_wdata[5]``
+     - 0.232 ns
+     - setup of ``scan_in[2]``
 
 Every port still meets the specification's budgets in the sign-off run
-of run 23. Re-time the chip's AXI4-Lite and scan paths against the
-release 1.1 views. The core clock's insertion delay at ss is 3.934 ns
-(release 1.0: 3.722 ns) and its skew 0.636 ns, above the specification's
-0.6 ns, which is open (README).
+of run 25. Re-time the chip's AXI4-Lite and scan paths against the
+release 1.1 views. The core clock's insertion delay at ss is 3.860 ns
+(release 1.0: 3.722 ns) and its skew 0.564 ns, within the
+specification's 0.6 ns.

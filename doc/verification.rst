@@ -263,7 +263,7 @@ reset in between. The ``power`` run plays 24 blocks and the reads that
 The ``depth`` run forms the power ratio of its last 64 blocks from the
 register pairs, and checks it against the ratio that the testbench
 derives from the echo, the noise and the residual echo, within the
-specification's 0.1 dB. In the release 1.1 record (run 23) the pairs gave
+specification's 0.1 dB. In the release 1.1 records (runs 23 and 25) the pairs gave
 39.150 dB against the testbench's 39.143 dB, with the residual echo
 46.86 dB below the echo.
 

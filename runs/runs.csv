@@ -26,3 +26,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 21_release,2026-12-24,0a54cf0,final GDS (release run),0.38,0.00,0.13,3961,0,3726213,55
 22_release_1_1,2026-12-25,3406db2,final GDS (release 1.1 run),0.23,0.00,0.10,7488,0,3747315,56
 23_release_1_1,2026-12-25,4f0e52a,final GDS (release 1.1 run),0.30,0.00,0.11,8274,0,3744291,56
+24_release_1_1,2026-12-25,7356445,final GDS (release 1.1 run),0.30,0.00,0.11,8628,0,3744291,56
+25_release_1_1,2026-12-25,b7914f4,final GDS (release 1.1 run),0.29,0.00,0.11,10254,0,3743662,56

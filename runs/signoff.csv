@@ -16,16 +16,16 @@ shamal_pcc,timed_endpoints,103218
 shamal_pcc,wire_length_um,7.77673e+06
 shamal_pcc_eco1,bench_cycles_per_sample,32
 shamal_pcc_eco1,bench_latency_cycles,2
-shamal_pcc_eco1,cell_area_um2,1.29688e+06
+shamal_pcc_eco1,cell_area_um2,1.29625e+06
 shamal_pcc_eco1,core_area_um2,6.60849e+06
 shamal_pcc_eco1,die_area_um2,6.74593e+06
-shamal_pcc_eco1,excepted_endpoints,2370
+shamal_pcc_eco1,excepted_endpoints,2372
 shamal_pcc_eco1,exceptions,6
-shamal_pcc_eco1,hold_slack_ns,0.112206
+shamal_pcc_eco1,hold_slack_ns,0.114855
 shamal_pcc_eco1,max_delays_ns,49.433
 shamal_pcc_eco1,period_ns,9.433
-shamal_pcc_eco1,power_mw,364.052
-shamal_pcc_eco1,setup_slack_ns,0.300792
+shamal_pcc_eco1,power_mw,364.051
+shamal_pcc_eco1,setup_slack_ns,0.291425
 shamal_pcc_eco1,synth_cells,82204
-shamal_pcc_eco1,timed_endpoints,104224
-shamal_pcc_eco1,wire_length_um,8.11011e+06
+shamal_pcc_eco1,timed_endpoints,104225
+shamal_pcc_eco1,wire_length_um,8.05606e+06
