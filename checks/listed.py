@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Open item gate: a failed step passes only while signoff/pending lists it."""
+"""Open item gate: a failed step passes only while tb/pending lists it."""
 
 import pathlib
 import sys

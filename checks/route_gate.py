@@ -1,6 +1,6 @@
 # Routed design gate
 # Router DRC markers, unrouted signal nets and negative slack fail unless
-# signoff/pending lists them under route_drc, route_unrouted or route_slack.
+# tb/pending lists them under route_drc, route_unrouted or route_slack.
 
 import argparse
 import os
@@ -48,7 +48,7 @@ def main():
     parser.add_argument("database", help="final DEF")
     parser.add_argument("--results", default=os.path.join(ROOT, "build", "shamal_pcc"))
     parser.add_argument("--platform", default=os.path.join(ROOT, "build", "flow", "platform"))
-    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"))
+    parser.add_argument("--pending", default=os.path.join(ROOT, "tb", "pending"))
     args = parser.parse_args()
     check = Check("route_gate")
 

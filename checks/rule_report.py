@@ -182,7 +182,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(ROOT, "build", "flow", "platform"))
     parser.add_argument("--report", default=os.path.join(ROOT, "build", "checks", "rule_report.txt"))
     parser.add_argument("--clock", action="append", help="clock port (default core_clk and axil_clk)")
-    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"), help="open items (default signoff/pending)")
+    parser.add_argument("--pending", default=os.path.join(ROOT, "tb", "pending"), help="open items (default tb/pending)")
     args = parser.parse_args()
     check = Check("rule_report")
 

@@ -463,7 +463,7 @@ of consecutive reserved tracks, each with the x of its first and last
 track centre and its count, and it fails if the bands do not add up to
 the free count. On release 1.0's layout (run 21) it finds five bands,
 which hold the 255 free tracks. It prints rule 3 over the SRAM outlines
-as NOT MET, and fails on it unless ``signoff/pending`` lists the item
+as NOT MET, and fails on it unless ``tb/pending`` lists the item
 with the blocked and free counts that it measures. The item is listed
 there with release 1.0's counts (580 tracks blocked, 255 free).
 

@@ -12,6 +12,12 @@ ir_drop_pct = 2
 top_layer = "met4"
 top_supply_layer = "met5"
 
+# power is measured on the workload run in the functional mode at the typical corner
+[power]
+mode = "func"
+corner = "tt_025C_1v80"
+workload = "test=workload"
+
 # macro currents for static IR drop: 4 mA per 256x32, 5 mA per 512x32, at 1.80 V
 [power.macro_mw]
 sky130_sram_1kbyte_1rw1r_32x256_8 = 7.2

@@ -31,6 +31,8 @@ module pcc_tb_axil_master (
   int  w_delay;
   int  response_delay;
   bit  hold_response;
+  // Offer at once rather than after the next edge, for a read that the test places against a core cycle
+  bit  offer_now;
 
   // Times of the last write
   realtime write_accept_time;
@@ -62,6 +64,7 @@ module pcc_tb_axil_master (
     w_delay = 0;
     response_delay = 0;
     hold_response = 1'b0;
+    offer_now = 1'b0;
     write_accept_time = 0;
     write_response_time = 0;
     write_accepted = 1'b0;
@@ -99,7 +102,7 @@ module pcc_tb_axil_master (
   // Offer the next request in the cycle after the last handshake, or after the next edge
   task automatic start(output bit ready);
     ready = 1'b0;
-    if ($realtime != end_time) begin
+    if ($realtime != end_time && !offer_now) begin
       @(posedge clk);
       if (!rst_n)
         return;
