@@ -12,6 +12,7 @@
     "rtl/pcc_complex_mult.sv",
     "rtl/pcc_fir_lane.sv",
     "rtl/pcc_canceller.sv",
+    "rtl/pcc_power_monitor.sv",
     "rtl/pcc_gradient_engine.sv",
     "rtl/pcc_updater.sv",
     "rtl/pcc_axil_slave.sv",
@@ -68,7 +69,7 @@
       "+test=saturation",
       "+test=sets",
       "+test=axi",
-      "+test=zeroing"
+      "+test=zeroing,power"
     ]
   },
   "spec": "doc/specification.rst",

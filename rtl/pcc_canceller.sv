@@ -23,6 +23,8 @@ module pcc_canceller #(
 
   input  logic         clearing,
   output logic         comp_accept,
+  output logic [11:0]  comp_i,
+  output logic [11:0]  comp_q,
 
   output logic         err_valid,
   output logic [11:0]  err_i,
@@ -282,8 +284,6 @@ module pcc_canceller #(
   // Composite input register
   logic        accept;
   logic        comp_valid;
-  logic [11:0] comp_i;
-  logic [11:0] comp_q;
   logic        comp_clk;
 
   assign accept = s_axis_comp_tvalid & s_axis_comp_tready;

@@ -41,6 +41,9 @@ module pcc_regs #(
   input  logic                      clamp_event,
   input  logic                      sample_event,
   input  logic [4*NUM_LANES-1:0]    active_page,
+  input  logic [1:0]                block_tag,
+  input  logic [29:0]               comp_power,
+  input  logic [29:0]               clean_power,
 
   // Coefficient access
   output logic [NUM_LANES-1:0]      coef_req,
@@ -67,8 +70,10 @@ module pcc_regs #(
   localparam logic [3:0] AddrSatCount = 4'hB;
   localparam logic [3:0] AddrActivePage = 4'hC;
   localparam logic [3:0] AddrSampleCount = 4'hD;
+  localparam logic [3:0] AddrCompPower = 4'hE;
+  localparam logic [3:0] AddrCleanPower = 4'hF;
 
-  localparam logic [31:0] IdValue = {16'h5043, 8'(NUM_LANES), 8'h01};
+  localparam logic [31:0] IdValue = {16'h5043, 8'(NUM_LANES), 8'h02};
 
   logic        armed;
   logic        busy;
@@ -92,6 +97,7 @@ module pcc_regs #(
   logic [15:0] late_count;
   logic [15:0] sat_count;
   logic [31:0] sample_count;
+  logic [31:0] held_clean_power;
 
   logic        rate_clk;
   logic        mu_clk;
@@ -101,13 +107,14 @@ module pcc_regs #(
   logic        sat_clk;
   logic        sample_clk;
   logic        coef_clk;
+  logic        held_clk;
 
   // Decode the request
   assign word = req_addr[5:2];
   assign lane = req_addr[12:10];
   assign lane_ok = 32'(lane) < NUM_LANES;
   assign in_coef = req_addr[15:13] == 3'b100 && lane_ok;
-  assign in_regs = req_addr[15:6] == 10'd0 && word <= AddrSampleCount;
+  assign in_regs = req_addr[15:6] == 10'd0;
   assign write_mask = {{7{req_wstrb[3]}}, {8{req_wstrb[2]}}, {8{req_wstrb[1]}}, {8{req_wstrb[0]}}};
 
   // Start a request once after the AXI side has been seen idle
@@ -210,6 +217,8 @@ module pcc_regs #(
       AddrSatCount:    read_value = {16'd0, sat_count};
       AddrActivePage:  read_value = 32'(active_page);
       AddrSampleCount: read_value = sample_count;
+      AddrCompPower:   read_value = {block_tag, comp_power};
+      AddrCleanPower:  read_value = held_clean_power;
       default:         read_value = 32'd0;
     endcase
   end
@@ -377,6 +386,23 @@ module pcc_regs #(
       sample_count <= 32'd0;
     end else begin
       sample_count <= sample_count + 32'd1;
+    end
+  end
+
+  // Hold the cleaned sum and tag of the block that a COMP_POWER read returns
+  // A read in the cycle in which the sums change takes the old pair, since both registers load at that edge.
+  pcc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      ((reg_read && word == AddrCompPower) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_clean_power <= 32'd0;
+    end else begin
+      held_clean_power <= {block_tag, clean_power};
     end
   end
 

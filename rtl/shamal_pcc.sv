@@ -116,6 +116,13 @@ module shamal_pcc #(
   logic        late_event;
   logic        sat_event;
   logic        sample_event;
+  logic [11:0] comp_i;
+  logic [11:0] comp_q;
+
+  // Block power sums
+  logic [1:0]  block_tag;
+  logic [29:0] comp_power;
+  logic [29:0] clean_power;
 
   // Gradients and deltas
   logic        grad_valid [NUM_ENGINES];
@@ -382,6 +389,8 @@ module shamal_pcc #(
     .m_axis_clean_tready (m_axis_clean_tready),
     .clearing            (clearing),
     .comp_accept         (comp_accept),
+    .comp_i              (comp_i),
+    .comp_q              (comp_q),
     .err_valid           (err_valid),
     .err_i               (err_i),
     .err_q               (err_q),
@@ -389,6 +398,22 @@ module shamal_pcc #(
     .err_idx_hi          (err_idx_hi),
     .late_event          (late_event),
     .sat_event           (sat_event)
+  );
+
+  // Block power monitor, beside the canceller
+  pcc_power_monitor u_power (
+    .clk         (core_clk),
+    .rst_n       (canceller_rst_n),
+    .scan_en     (scan_en),
+    .comp_i      (comp_i),
+    .comp_q      (comp_q),
+    .err_valid   (err_valid),
+    .err_i       (err_i),
+    .err_q       (err_q),
+    .err_idx     (err_idx),
+    .block_tag   (block_tag),
+    .comp_power  (comp_power),
+    .clean_power (clean_power)
   );
 
   // Count a sent cleaned sample one cycle later, at the east edge
@@ -508,6 +533,9 @@ module shamal_pcc #(
     .clamp_event  (clamp_event),
     .sample_event (sample_event),
     .active_page  (active_page),
+    .block_tag    (block_tag),
+    .comp_power   (comp_power),
+    .clean_power  (clean_power),
     .coef_req     (coef_req),
     .coef_we      (coef_we),
     .coef_addr    (coef_addr),
