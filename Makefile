@@ -1,7 +1,6 @@
 # Shamal-PCC build
 
 include tools/tools.mk
-include eco.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -27,7 +26,7 @@ LAYOUT_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SDC=$(SDC) FL
   FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) FLOW_ECO_HOOK=$(ECO_HOOK)
 
 .PHONY: all platform synth equiv equiv-routed floorplan place cts route eco finish gds views image early check-floorplan check-place \
-  signoff check-rules check-clocks check-utilization check-scan check-reset mutant-proofs clean FORCE
+  signoff check-rules check-clocks check-utilization check-scan check-reset power-monitor mutant-proofs clean FORCE
 
 all: gds equiv equiv-routed check-floorplan check-place early
 
@@ -161,7 +160,8 @@ runs/layout.png: $(STAGES)/6_final.def flow/scripts/layout_image.tcl
 SIGNOFF_FLAGS ?=
 signoff: $(STAGES)/6_final.gds
 	status=0; signoff run signoff/shamal_pcc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-rules check-clocks check-utilization check-scan check-reset || status=1; \
+	$(MAKE) --no-print-directory -k check-rules check-clocks check-utilization check-scan check-reset power-monitor \
+	  mutant-proofs || status=1; \
 	exit $$status
 
 check-rules: $(STAGES)/6_final.def
@@ -180,6 +180,10 @@ check-scan: $(STAGES)/6_final.def
 
 check-reset:
 	SIM=$(RESET_SIM) python3 checks/reset_xcheck.py
+
+# Power monitor runs and the depth run on the RTL, with the bad inputs that must fail
+power-monitor:
+	python3 tests/bench/run_power.py --build build/power_runs
 
 # Checks
 check-floorplan: $(STAGES)/2_floorplan.odb
@@ -202,79 +206,3 @@ FORCE:
 
 # Continuous integration
 include ci.mk
-
-# Release 1.1: release 1.0 with the block power monitor as an ECO on its routed layout
-# The ECO's stages (eco-rtl, eco-synth, eco-gds, eco-equiv) stand in eco.mk. The targets below judge the
-# ECO layout with the sign-off command and every own script, and write its hand-off views.
-ECO1_SIGNOFF := build/signoff/eco1
-ECO1_CHECKS := build/checks/eco1
-
-.PHONY: release-1.1 signoff-eco1 check-rules-eco1 check-clocks-eco1 check-utilization-eco1 check-scan-eco1 \
-  check-reset-eco1 views-eco1 check-views-eco1
-
-# Rebuild release 1.0, apply the ECO, sign it off, and run the power monitor runs and the mutant proofs
-release-1.1:
-	status=0; $(MAKE) --no-print-directory gds || exit 1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory eco-power || status=1; \
-	$(MAKE) --no-print-directory mutant-proofs || status=1; \
-	exit $$status
-
-signoff-eco1: $(ECO)/6_final.gds
-	status=0; signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-rules-eco1 check-clocks-eco1 check-utilization-eco1 check-scan-eco1 \
-	  check-reset-eco1 || status=1; \
-	exit $$status
-
-check-rules-eco1: $(ECO)/6_final.def
-	openroad -python -exit checks/rule_report.py $(ECO)/6_final.def --platform $(PLATFORM) \
-	  --report $(ECO1_CHECKS)/rule_report.txt
-
-check-clocks-eco1: $(ECO)/6_final.def
-	python3 checks/clock_report.py $(ECO)/6_final.def --platform $(PLATFORM) --work $(ECO1_CHECKS)/clock_report \
-	  $(foreach corner,ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80,--spef $(corner)=$(ECO1_SIGNOFF)/parasitics/$(corner).spef)
-
-check-utilization-eco1: $(ECO)/6_final.def
-	openroad -python -exit checks/utilization.py $(ECO)/6_final.def --platform $(PLATFORM) \
-	  --report $(ECO1_CHECKS)/utilization.txt
-
-check-scan-eco1: $(ECO)/6_final.def
-	python3 checks/scan_shift.py $(ECO)/6_final.def --chains $(ECO)/scan_chains.txt --platform $(PLATFORM) \
-	  --work $(ECO1_CHECKS)/scan_shift
-
-# The power monitor takes the canceller's reset copy, so its flops clear at once with the core reset
-check-reset-eco1: $(ECO)/patched
-	SIM=$(RESET_SIM) python3 checks/reset_xcheck.py --design eco/design.json --unit 'u_power=rst_n,core,at once' \
-	  --work $(ECO1_CHECKS)/reset_xcheck
-
-# Power monitor runs and the depth run on the patched RTL, with the bad inputs that must fail
-.PHONY: eco-power
-eco-power: $(ECO)/patched
-	python3 tests/bench/run_power.py --build $(ECO)/power_runs
-
-# Views of the ECO layout, and their comparison with release 1.0's
-views-eco1: $(ECO)/views/shamal_pcc.lef
-$(ECO)/views/shamal_pcc.lef: $(ECO)/6_final.def $(ECO)/6_final.gds $(ECO1_SIGNOFF)/report.json flow/views.tcl \
-  flow/scripts/views_lef.py flow/scripts/views_lib.py flow/settings.tcl $(SDC_ALL) $(PLATFORM)/rules.json
-	FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(ECO) FLOW_SIGNOFF=$(ECO1_SIGNOFF) FLOW_VIEWS=$(ECO)/views \
-	  openroad -exit -no_init flow/views.tcl
-
-check-views-eco1: $(ECO)/views/shamal_pcc.lef $(STAGES)/views/shamal_pcc.lef
-	openroad -python -exit flow/scripts/check_views.py --views $(ECO)/views --def $(ECO)/6_final.def \
-	  --gds $(ECO)/6_final.gds --signoff $(ECO1_SIGNOFF) --platform $(PLATFORM) \
-	  --limits signoff/shamal_pcc_eco1.limits.toml --work $(ECO1_CHECKS)/check_views
-	python3 flow/scripts/compare_views.py $(STAGES)/views $(ECO)/views --report $(ECO1_CHECKS)/compare_views.txt
-
-# Layout pictures of release 1.1, the whole layout and the ECO's new cells alone
-.PHONY: image-eco1
-image-eco1: runs/layout_eco1.png runs/layout_eco1_cells.png
-runs/layout_eco1.png: $(ECO)/6_final.def flow/scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM) FLOW_DEF=$(ECO)/6_final.def FLOW_IMAGE=$(ECO)/layout.png \
-	  openroad -exit -no_init flow/scripts/layout_image.tcl > $(ECO)/layout_image.log 2>&1
-	python3 flow/scripts/copy_image.py $(ECO)/layout.png $@
-
-runs/layout_eco1_cells.png: $(ECO)/6_final.def $(STAGES)/6_final.def flow/scripts/eco_image.tcl flow/scripts/eco_cells.py
-	python3 flow/scripts/eco_cells.py $(STAGES)/6_final.def $(ECO)/6_final.def --out $(ECO)/eco_cells.txt
-	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM) FLOW_DEF=$(ECO)/6_final.def FLOW_IMAGE=$(ECO)/layout_cells.png \
-	  FLOW_ECO_CELLS=$(ECO)/eco_cells.txt openroad -exit -no_init flow/scripts/eco_image.tcl > $(ECO)/eco_image.log 2>&1
-	python3 flow/scripts/copy_image.py $(ECO)/layout_cells.png $@

@@ -6,23 +6,15 @@ CI_OUT := build/ci
 # Cores of the sign-off command's function checks, which run beside the flow's 8 threads
 CI_FUNCTION_CORES := 6
 
-.PHONY: ci ci-tests ci-lanes ci-function-lane ci-layout-lane ci-function ci-layout ci-eco1-function ci-eco1
+.PHONY: ci ci-tests ci-lanes ci-function ci-layout
 
-# The tests and the patched RTL first, then two lanes side by side: the sign-off command's function
-# checks of both releases, and the flow with the ECO stage on its routed database. Each lane's output is
-# shown when it ends.
+# The tests first, then two lanes side by side: the sign-off command's function checks, and the flow.
+# Each lane's output is shown when it ends.
 ci: ci-tests
-	$(MAKE) --no-print-directory eco-rtl
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-lanes
 	@echo "ci: all steps passed"
 
-ci-lanes: ci-function-lane ci-layout-lane
-
-ci-function-lane:
-	$(MAKE) --no-print-directory -j 1 ci-function ci-eco1-function
-
-ci-layout-lane:
-	$(MAKE) --no-print-directory -j 1 ci-layout ci-eco1
+ci-lanes: ci-function ci-layout
 
 # Model, own scripts and unit benches
 ci-tests:
@@ -49,18 +41,3 @@ ci-layout: place
 	openroad -python -exit checks/route_gate.py build/shamal_pcc/6_final.def
 	@echo "ci: equivalence of the synthesized netlist with the RTL, and of the routed netlist with it"
 	$(MAKE) equiv equiv-routed
-
-# Release 1.1: lock, design and bench of the ECO configuration on the patched RTL and bench
-ci-eco1-function:
-	@echo "ci: release 1.1, sign-off lock, design and bench on the patched RTL"
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(CI_OUT)/eco1_function -j $(CI_FUNCTION_CORES)
-
-# Release 1.1: the ECO stage on the database that this run routed, with the same gate and the
-# equivalence of the ECO netlist with the patched RTL's
-ci-eco1: ci-layout
-	@echo "ci: release 1.1, ECO stage on this run's routed database"
-	$(MAKE) eco-gds
-	openroad -python -exit checks/route_gate.py $(ECO)/6_final.def --results $(ECO)
-	@echo "ci: release 1.1, equivalence of the ECO netlist with the patched RTL's synthesis"
-	$(MAKE) eco-equiv
-

@@ -32,6 +32,7 @@ RESETS = [
     (r"u_canceller", "rst_n", "core", "at once"),
     (r"g_engine\[\d+\]\.u_engine", "rst_n", "core", "at once"),
     (r"u_updater", "rst_n", "core", "at once"),
+    (r"u_power", "rst_n", "core", "at once"),
     (r"", "canceller_rst_n", "core", "at once"),
     (r"(u_sequencer|u_fine_delay|u_canceller|u_updater)_reset", "rst_in_n", "core", "at once"),
     (r"g_lane\[\d+\]\.u_lane_reset", "rst_in_n", "core", "at once"),

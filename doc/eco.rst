@@ -1,6 +1,12 @@
 Shamal-PCC release 1.1 ECO
 ==========================
 
+This guide describes release 1.1 as it stands at commit ``b7914f4``,
+where its ECO flow, patches and sign-off configuration live. Check that
+commit out to rebuild release 1.1 (records at ``a259706``). Later
+commits carry release 2.0, whose RTL holds the power monitor itself, so
+the ECO flow and its make targets are no longer in them.
+
 Release 1.1 is release 1.0 with the block power monitor (*Shamal-PCC
 specification*, section Block power monitor) added as a functional ECO on
 release 1.0's routed layout. Release 1.0's RTL, testbench and flow scripts

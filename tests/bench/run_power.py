@@ -67,7 +67,7 @@ def build(design, build_dir, jobs):
     sources += [str(ROOT / name) for name in design["files"] + design["bench"]["files"]]
     missing = [name for name in sources if not pathlib.Path(name).exists()]
     if missing:
-        print(f"run_power: {missing[0]} is missing (make eco-rtl writes the patched RTL and bench)")
+        print(f"run_power: {missing[0]} is missing")
         return None
     command = [
         "verilator", "--binary", "--timing", "--assert", "-j", str(jobs), "--timescale", "1ns/1ps",
@@ -129,8 +129,8 @@ def run(binary, build_dir, period, test, bad):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--design", default="eco/design.json", help="design description of the patched RTL and bench")
-    parser.add_argument("--build", default=str(ROOT / "build" / "eco1" / "power_runs"))
+    parser.add_argument("--design", default="design.json", help="design description of the RTL and bench")
+    parser.add_argument("--build", default=str(ROOT / "build" / "power_runs"))
     parser.add_argument("--jobs", type=int, default=4, help="threads of the build and runs side by side")
     parser.add_argument("--reuse", action="store_true", help="run the bench already built in the build folder")
     parser.add_argument("--faults", action="store_true",
