@@ -147,6 +147,11 @@ check-views: $(STAGES)/views/shamal_pcc.lef
 	openroad -python -exit flow/scripts/check_views.py --views $(STAGES)/views --def $(STAGES)/6_final.def \
 	  --gds $(STAGES)/6_final.gds --signoff $(SIGNOFF_OUT) --platform $(PLATFORM)
 
+# Views compared with release 1.1's, which are committed as released
+.PHONY: compare-views-1.1
+compare-views-1.1: $(STAGES)/views/shamal_pcc.lef
+	python3 flow/scripts/compare_views.py views/release_1_1 $(STAGES)/views --report build/checks/compare_views_1_1.txt
+
 # Layout picture
 image: runs/layout.png
 runs/layout.png: $(STAGES)/6_final.def flow/scripts/layout_image.tcl
