@@ -815,6 +815,193 @@ enable is ``scan_en``. There are eight scan chains of near-equal length,
 stitched by location after global placement, through ``scan_in[7:0]`` and
 ``scan_out[7:0]``.
 
+Power plan
+----------
+
+Release 2.0 must draw at most 327 mW on the workload run, 10% below
+release 1.1's 364.05 mW (run 25). The sign-off figure is the sum of the
+final netlist's instance power at tt_025C_1v80, on the workload run's
+activity with the extracted wires, and of a fixed allowance for each SRAM
+(7.2 mW per 256x32 and 9.0 mW per 512x32, the currents that the
+specification gives for static IR drop). The allowance is 84.60 mW and no
+design change moves it, so the 37 mW must come from the other 279.45 mW.
+
+Release 1.1's power
+~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/power_breakdown.py`` sorts run 25's instance table by kind
+and by unit. Synthesis flattens every unit but the lanes, so the logic of
+the other units is counted at the top level with the tree and the repair
+buffers. Registers keep their names and are counted in their unit.
+
+.. list-table:: Release 1.1 power by kind, run 25 (mW)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Internal
+     - Switching
+     - Total
+   * - registers
+     - 25,419
+     - 99.87
+     - 19.00
+     - 118.88
+   * - clock tree and its pads
+     - 3,346
+     - 30.28
+     - 34.67
+     - 64.95
+   * - SRAM (without the allowance)
+     - 11
+     - 50.10
+     - 0.40
+     - 50.62
+   * - datapath logic
+     - 55,974
+     - 12.06
+     - 20.90
+     - 32.96
+   * - repair buffers
+     - 15,004
+     - 1.65
+     - 8.82
+     - 10.47
+   * - clock gates
+     - 355
+     - 1.28
+     - 0.29
+     - 1.57
+
+The sign-off command's own groups give clock 66.75, sequential 118.88,
+combinational 43.20 and macro 135.22 mW (50.62 mW of SRAM and the
+allowance). Leakage is 0.13 mW. By unit, the eight lanes take 146.96 mW
+(registers 85.15, SRAM 32.93, logic 28.30), the two gradient engines
+41.00 mW (registers 28.72, SRAM 11.82) and the fine delay 8.77 mW. Every
+other unit takes less than 1.1 mW.
+
+Most of the register power is clock pin power of registers that are
+clocked in every cycle. Two groups stand out. Each lane's history ring
+(806 flops) rotates in every cycle of a sample slot, and in the workload
+every slot carries a sample, so the rings take 5.0 mW a lane, 40 mW in
+all, and their share of the tree about 9 mW more. Each engine's ring of
+32 complex accumulators (2,048 flops) rotates and accumulates in every
+cycle, 12.7 mW an engine. The SRAMs are clocked on both ports in every
+cycle, and the kit's views charge each edge whether the port is selected
+or not: 9.59 pJ an edge for a 256x32 port and 13.81 pJ for a 512x32 port,
+2.03 and 2.93 mW a port at 106 MHz.
+
+Measures
+~~~~~~~~
+
+.. list-table:: Power measures of release 2.0, saving planned from run 25
+   :header-rows: 1
+
+   * - Measure
+     - Saving planned
+     - Taken
+   * - M1. Stop each SRAM port's clock in cycles without an access
+     - 27.3 mW
+     - yes
+   * - M2. Split each lane's history ring into four gated sub-rings
+     - 35 mW
+     - yes
+   * - M3. Gate the interpolator's pipeline registers by their valid
+       strobes
+     - about 1.5 mW
+     - if it stays small
+   * - W1. Split the engines' accumulator rings in the same way
+     - about 15 mW
+     - no, held in reserve
+   * - W2. Operand isolation of the multipliers and adders
+     - none on the workload
+     - no
+   * - W3. A clock tree with fewer and larger leaf buffers
+     - 5 to 8 mW
+     - no
+   * - W4. Cells downsized and repair buffers removed
+     - about 3 mW
+     - no
+
+With M1 and M2 the plan comes to about 302 mW, 25 mW inside the target,
+which covers the error of these estimates.
+
+**M1.** Each SRAM wrapper puts the clock of each port through its own
+``pcc_clock_gate``, enabled while the port is selected (``csb`` low) and
+forced on by ``scan_en``. Port 0 of a coefficient bank is used by the
+clearing after reset, the updater's writes (32 words a bank every four
+blocks, 0.4% of cycles) and register accesses, so 16.2 mW is saved over
+the eight banks. Port 0 of the window and of each gradient history is
+written once a sample (31 of 32 cycles saved, 2.84 mW each, 8.5 mW), and
+the window's port 1 reads in 4 cycles of 32 (2.56 mW). Port 1 of the banks
+and of the histories reads in every cycle and saves nothing. Every ``csb``
+comes from a register, so the gate's enable is settled early in the cycle
+before the edge that the macro samples. The kit's model sets ``dout`` to
+X after every rising edge and loads it after the falling edge of a read.
+With the clock stopped ``dout`` holds, and no reader takes ``dout`` except
+in the cycle after a read. The gate adds one cell ahead of each SRAM clock
+pin, which the tree builder balances, so insertion at the SRAMs rises by
+that cell's delay and hold at the SRAM inputs is repaired at the fast
+corner as before. In scan shift ``scan_en`` opens every gate, so the
+macros are clocked as today. Area: 12 gates, about 200 um2. A mutant that
+holds a gate open changes only an idle macro's clock, which the sign-off
+command sets aside; one that holds it shut loses reads or writes, which
+the bench sees.
+
+**M2.** The ring ``R[0..30]`` (``R[0]`` the oldest sample) becomes four
+sub-rings of 8, 8, 8 and 7 entries. In cycles ``8g`` to ``8g+7`` of a
+sample slot only sub-ring ``g`` rotates, and the fetch reads its head
+through a 4:1 select. Cycle 31 still reads ``hist_in``. In cycle 31 of a
+sample slot every sub-ring shifts once, each tail taking the next
+sub-ring's head and the last tail taking ``hist_in``. The clearing shifts
+zeros through all four in every cycle, as it does today. The samples
+fetched in a sample slot are exactly today's. Each ring flop is then
+clocked in 9 of 32 cycles, which saves 29 mW of register power and about
+6 mW of the tree below the four gates. The fetch path gains the 4:1
+select (about 0.5 ns at ss) ahead of ``sample_fetch``, which had more
+than 4 ns to spare at ss after the clock tree of run 26 (release 1.1's
+RTL built natively). The four gated branches join the tree's leaves, each gate's
+enable comes from a register, and the gates are forced on in scan shift.
+Area: about 26 four-input multiplexers, three tail selects and four gates
+a lane, about 8,000 um2 over the lanes. A mutant in a window decode or a
+tail select fetches a wrong sample in a sample slot, which the bench's
+cleaned output shows; one that keeps a sub-ring clocked changes nothing
+that an output sees and is set aside by the sign-off proof.
+
+**M3.** The interpolator works 4 cycles a sample, but its multiplier and
+sum registers take a new value in every cycle. Gating them by the valid
+strobes that already follow the pipeline saves about two thirds of their
+2.8 mW. It is taken only if each stage needs no more than its enable.
+
+**W1.** The engines' accumulators change in every cycle, so a gate alone
+saves nothing. Split into four sub-rings like M2, each accumulator would
+be clocked in 9 cycles of 32, for about 15 mW with its tree, but the 4:1
+select of 64 bits would sit inside the one-cycle accumulate loop, which
+had 0.34 ns to spare at ss after the clock tree of run 26. It is
+kept in reserve for the case that M1 and M2 fall short on the layout.
+
+**W2.** In the workload every slot carries a sample, so every product of
+the lanes and the engines is used, and isolation saves nothing on the
+measured run. It would add a gate ahead of each multiplier input.
+
+**W3.** The tree's switching power (34.67 mW) is mostly the registers'
+clock pins and the wires to them, which only fewer clocked registers
+reduce. Its internal power (30.28 mW) comes from 3,346 cells, of which
+about 1,500 are leaf buffers that each drive about 17 registers, and 940
+pads that balance the trunk. Larger clusters would save 5 to 8 mW, but
+release 1.1's skew was 0.564 ns against 0.6 ns, and M1 and M2 change the
+tree's gated branches. It is left for a later release.
+
+**W4.** Repair adds about 15,000 buffers, 10.47 mW in all, most of it
+switching power on nets that the repair split. They sit on paths repaired
+for setup at ss and for slew, so taking them out without a change of the
+floorplan saves little and risks the timing. The flow's repair settings
+stay as in release 1.0, and the figure is measured again on release 2.0.
+
+Spare cells have every input tied and draw leakage only. The reset trees
+switch only at a reset. The power figure reads the whole workload run,
+the reset and the clearing after it included (about 1.5% of the run).
+
 Floorplan
 ---------
 
