@@ -6,6 +6,11 @@ synth = "build/shamal_pcc/synth/synth.v"
 def = "build/shamal_pcc/6_final.def"
 gds = "build/shamal_pcc/6_final.gds"
 
+# Release 2.0's power target: 10% below release 1.1's 364.05 mW (run 25), on the workload run
+[[goal]]
+figure = "power_mw"
+max = 327
+
 # Modes
 [[mode]]
 name = "func"
