@@ -201,9 +201,18 @@ Bench runs are named by their ``+test=`` argument (see
        held register, so each path is a wire and one select. A single read
        bus selected at the monitor was weighed and not taken, since its
        select would come from the AXI side and cross the block twice in
-       one core cycle. The ECO routes the new nets incrementally.
+       one core cycle. The release 1.1 ECO first routed only its changed
+       nets, incrementally. That left 5,239 tracks of global-route
+       overflow where the lanes' buses meet the canceller and 557 router
+       violations, so the ECO took the wires off all 46,754 signal nets
+       and routed them again (``flow/eco1_route.tcl`` at ``b7914f4``).
+       The full reroute cost the port timing (up to 0.769 ns at ss on
+       ``scan_in[2]`` in the views), the core clock skew (0.422 to
+       0.564 ns at ss) and 5,720 um2 of repair cells (run 23), which took the
+       utilization to 55.62%. Release 2.0 builds the monitor natively.
      - the ECO flow's global-route overflow, router DRC and setup slack
-       from ``u_power`` to ``u_regs`` (release 1.1 record)
+       from ``u_power`` to ``u_regs`` (run 25); release 2.0's global
+       route and congestion map (release 2.0 record)
    * - DR-22
      - A read pair carried no block identity. A core reset between the
        two reads gave a ``CLEAN_POWER`` of 0 and a false perfect
