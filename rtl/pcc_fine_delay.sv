@@ -322,19 +322,22 @@ module pcc_fine_delay (
   assign read_age = ref_count - read_idx;
   assign read_valid = read_age <= written_count;
 
+  // Window macro
+  // Port 1's select is an OR of four phase flops, short enough for its clock gate.
   pcc_sram_512x32 u_window (
-    .clk    (clk),
-    .csb0   (!write_strobe),
-    .web0   (!write_strobe),
-    .wmask0 (4'hF),
-    .addr0  (write_addr),
-    .din0   (write_data),
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb0    (!write_strobe),
+    .web0    (!write_strobe),
+    .wmask0  (4'hF),
+    .addr0   (write_addr),
+    .din0    (write_data),
     /* verilator lint_off PINCONNECTEMPTY */
-    .dout0  (),
+    .dout0   (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .csb1   (!reading),
-    .addr1  (read_idx[8:0]),
-    .dout1  (read_data)
+    .csb1    (!reading),
+    .addr1   (read_idx[8:0]),
+    .dout1   (read_data)
   );
 
   // Shift the read data into the taps

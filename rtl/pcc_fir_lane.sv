@@ -405,16 +405,17 @@ module pcc_fir_lane #(
 
   // Coefficient bank
   pcc_sram_256x32 u_bank (
-    .clk    (clk),
-    .csb0   (~port_select),
-    .web0   (~port_write),
-    .wmask0 (port_mask),
-    .addr0  (port_addr),
-    .din0   (port_data),
-    .dout0  (port_read_data),
-    .csb1   (read_disable),
-    .addr1  (read_addr),
-    .dout1  (read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb0    (~port_select),
+    .web0    (~port_write),
+    .wmask0  (port_mask),
+    .addr0   (port_addr),
+    .din0    (port_data),
+    .dout0   (port_read_data),
+    .csb1    (read_disable),
+    .addr1   (read_addr),
+    .dout1   (read_data)
   );
 
   // Track the tap and set of each fetch for the checks

@@ -186,16 +186,17 @@ module pcc_gradient_engine #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   pcc_sram_512x32 u_history (
-    .clk    (clk),
-    .csb0   (!write_pending),
-    .web0   (1'b0),
-    .wmask0 (4'hF),
-    .addr0  (write_idx[8:0]),
-    .din0   ({{3{write_q[12]}}, write_q, {3{write_i[12]}}, write_i}),
-    .dout0  (port0_data),
-    .csb1   (!a_valid),
-    .addr1  (a_addr),
-    .dout1  (read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb0    (!write_pending),
+    .web0    (1'b0),
+    .wmask0  (4'hF),
+    .addr0   (write_idx[8:0]),
+    .din0    ({{3{write_q[12]}}, write_q, {3{write_i[12]}}, write_i}),
+    .dout0   (port0_data),
+    .csb1    (!a_valid),
+    .addr1   (a_addr),
+    .dout1   (read_data)
   );
 
   // Stage D: read data after the falling edge
