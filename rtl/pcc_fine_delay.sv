@@ -326,6 +326,7 @@ module pcc_fine_delay (
   // Port 1's select is an OR of four phase flops, short enough for its clock gate.
   pcc_sram_512x32 u_window (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
     .csb0    (!write_strobe),
     .web0    (!write_strobe),

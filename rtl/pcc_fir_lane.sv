@@ -406,6 +406,7 @@ module pcc_fir_lane #(
   // Coefficient bank
   pcc_sram_256x32 u_bank (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
     .csb0    (~port_select),
     .web0    (~port_write),

@@ -187,6 +187,7 @@ module pcc_gradient_engine #(
 
   pcc_sram_512x32 u_history (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
     .csb0    (!write_pending),
     .web0    (1'b0),

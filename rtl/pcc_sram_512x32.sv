@@ -1,6 +1,7 @@
 // Window and history macro
 module pcc_sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        csb0,
   input  logic        web0,
@@ -15,8 +16,9 @@ module pcc_sram_512x32 (
 
   // Port clock gates
   // The macro keeps the word line of a selected edge open while its clock is low,
-  // so each port also gets the edge after an access, which registers the deselect.
-  // An enable must settle before the edge that it passes, so users drive csb from flops.
+  // so each port also gets the edge after an access, which registers the deselect,
+  // and runs during a core reset, which deselects it from any power-up state. An
+  // enable must settle before the edge that it passes, so users drive csb from flops.
   logic selected0;
   logic selected1;
   logic clk0;
@@ -31,14 +33,14 @@ module pcc_sram_512x32 (
 
   pcc_clock_gate u_port0_gate (
     .clk         (clk),
-    .enable      (!csb0 || selected0),
+    .enable      (!csb0 || selected0 || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk0)
   );
 
   pcc_clock_gate u_port1_gate (
     .clk         (clk),
-    .enable      (!csb1 || selected1),
+    .enable      (!csb1 || selected1 || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk1)
   );
