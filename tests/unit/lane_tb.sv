@@ -312,15 +312,11 @@ module lane_tb;
     end
   end
 
-  // Check sums, pages and acknowledges
+  // Check sums and acknowledges
   always @(posedge clk) begin
     if (rst_n) begin
       quiet_cycles = (delta_valid[0] || delta_valid[1]) ? 0 : quiet_cycles + 1;
       for (int l = 0; l < LANES; l++) begin
-        if (active_page[l] != page[l]) begin
-          $error("lane %0d: active_page %h, expected %h", l, active_page[l], page[l]);
-          errors++;
-        end
         if (!coef_ack[l] && coef_rdata[l] != 32'd0) begin
           $error("lane %0d: coef_rdata not zero without coef_ack", l);
           errors++;
@@ -344,6 +340,20 @@ module lane_tb;
           end
         end else if (slot_cycle == 5'd6 && expect_i[l].size() != 0) begin
           $error("lane %0d: psum_valid missing", l);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // Check the pages on the falling edge
+  // The stand-in flips its pages with blocking assignments on the rising edge, so a
+  // check on that edge would race with it.
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (active_page[l] != page[l]) begin
+          $error("lane %0d: active_page %h, expected %h", l, active_page[l], page[l]);
           errors++;
         end
       end
