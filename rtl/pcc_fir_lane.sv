@@ -79,6 +79,11 @@ module pcc_fir_lane #(
   logic final_product;
   logic sample_slot;
   logic previous_sample_slot;
+  logic [4:0] next_cycle;
+  logic [1:0] fetch_group;
+  logic [3:0] ring_window;
+
+  assign next_cycle = slot_cycle + 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,10 +92,14 @@ module pcc_fir_lane #(
       final_product <= 1'b0;
       sample_slot <= 1'b0;
       previous_sample_slot <= 1'b0;
+      fetch_group <= 2'd0;
+      ring_window <= 4'd0;
     end else begin
       last_cycle <= slot_cycle == 5'd30;
       clear_select <= {4{slot_cycle == 5'd4}};
       final_product <= slot_cycle == 5'd3;
+      fetch_group <= next_cycle[4:3];
+      ring_window <= (4'd1 << next_cycle[4:3]) | {4{slot_cycle == 5'd30}};
       if (last_cycle) begin
         sample_slot <= take_next;
         previous_sample_slot <= sample_slot;
@@ -98,36 +107,82 @@ module pcc_fir_lane #(
     end
   end
 
-  // History ring
-  logic [25:0] ring [31];
+  // History sub-rings
+  // The history, oldest first, is held as ring0 to ring3 with 8, 8, 8 and 7 entries.
+  // In cycles 8g to 8g + 7 of a sample slot only ring g rotates, and the fetch reads
+  // its head. In cycle 31 they shift as one line, each tail taking the next head and
+  // the tail of ring3 taking the input. A slot without a sample leaves them still.
+  logic [25:0] ring0 [8];
+  logic [25:0] ring1 [8];
+  logic [25:0] ring2 [8];
+  logic [25:0] ring3 [7];
   logic [25:0] hist_in;
+  logic [25:0] ring3_head;
+  logic [25:0] ring3_entry;
   logic [25:0] ring_out;
-  logic [25:0] ring_entry;
   logic [25:0] hist_out;
-  logic        ring_clk;
+  logic        ring_shift;
+  logic [3:0]  ring_enable;
+  logic [3:0]  ring_clk;
   logic        out_enable;
   logic        out_clk;
 
   assign hist_in = {hist_in_q, hist_in_i};
-  assign ring_out = last_cycle ? hist_in : ring[0];
+  assign ring_shift = last_cycle | clearing;
+  assign ring3_head = last_cycle ? hist_in : ring3[0];
 
   // Shift zeros in while the banks are cleared, so that samples before the first read as zero
-  assign ring_entry = clearing ? 26'd0 : ring_out;
+  assign ring3_entry = clearing ? 26'd0 : ring3_head;
 
-  pcc_clock_gate u_ring_gate (
-    .clk         (clk),
-    .enable      (sample_slot | clearing),
-    .test_enable (scan_en),
-    .gated_clk   (ring_clk)
-  );
+  // Select the head of the rotating sub-ring
+  always_comb begin
+    case (fetch_group)
+      2'd0: ring_out = ring0[0];
+      2'd1: ring_out = ring1[0];
+      2'd2: ring_out = ring2[0];
+      default: ring_out = ring3_head;
+    endcase
+  end
 
-  // Rotate through a sample slot and shift the input in at its cycle 31
-  // A slot without a sample leaves the ring as it is.
-  always_ff @(posedge ring_clk) begin
-    for (int k = 0; k < 30; k++) begin
-      ring[k] <= ring[k + 1];
+  // Clock each sub-ring in its own cycles of a sample slot
+  for (genvar g = 0; g < 4; g++) begin : g_ring_gate
+    assign ring_enable[g] = clearing | (sample_slot & ring_window[g]);
+
+    pcc_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (ring_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk[g])
+    );
+  end
+
+  // Rotate or shift each sub-ring
+  always_ff @(posedge ring_clk[0]) begin
+    for (int k = 0; k < 7; k++) begin
+      ring0[k] <= ring0[k + 1];
     end
-    ring[30] <= ring_entry;
+    ring0[7] <= ring_shift ? ring1[0] : ring0[0];
+  end
+
+  always_ff @(posedge ring_clk[1]) begin
+    for (int k = 0; k < 7; k++) begin
+      ring1[k] <= ring1[k + 1];
+    end
+    ring1[7] <= ring_shift ? ring2[0] : ring1[0];
+  end
+
+  always_ff @(posedge ring_clk[2]) begin
+    for (int k = 0; k < 7; k++) begin
+      ring2[k] <= ring2[k + 1];
+    end
+    ring2[7] <= ring_shift ? ring3[0] : ring2[0];
+  end
+
+  always_ff @(posedge ring_clk[3]) begin
+    for (int k = 0; k < 6; k++) begin
+      ring3[k] <= ring3[k + 1];
+    end
+    ring3[6] <= ring3_entry;
   end
 
   assign out_enable = (last_cycle & sample_slot) | clearing;
@@ -139,9 +194,9 @@ module pcc_fir_lane #(
     .gated_clk   (out_clk)
   );
 
-  // The ring is all zero long before clearing ends, so hist_out clears too
+  // The sub-rings are all zero long before clearing ends, so hist_out clears too
   always_ff @(posedge out_clk) begin
-    hist_out <= ring[0];
+    hist_out <= ring0[0];
   end
 
   assign hist_out_i = hist_out[12:0];
@@ -431,6 +486,25 @@ module pcc_fir_lane #(
     check_set[1] <= check_set[0];
   end
 
+  // Keep a plain shift register of the history for the fetch check
+  logic [25:0] check_history [31];
+  logic [25:0] check_sample;
+
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      for (int k = 0; k < 31; k++) begin
+        check_history[k] <= 26'd0;
+      end
+    end else if (last_cycle && sample_slot) begin
+      for (int k = 0; k < 30; k++) begin
+        check_history[k] <= check_history[k + 1];
+      end
+      check_history[30] <= hist_in;
+    end
+  end
+
+  assign check_sample = check_history[~fetch_tap];
+
   // Check the update alignment and the slot flags
   // The checks read the reset only to stay quiet while it is asserted.
   /* verilator lint_off SYNCASYNCNET */
@@ -451,6 +525,11 @@ module pcc_fir_lane #(
   sweep_in_block: assert property (@(posedge clk) disable iff (!rst_n)
     !block_start_next || delta_run == 6'd0)
   else $error("lane %0d: an update sweep spans a block start", LANE);
+
+  fetch_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    !sample_slot || last_cycle || ring_out == check_sample)
+  else $error("lane %0d: fetch of tap %0d reads %h, the history holds %h", LANE, fetch_tap,
+              ring_out, check_sample);
 
   take_matches: assert property (@(posedge clk) disable iff (!rst_n)
     slot_cycle != 5'd0 || take == sample_slot)

@@ -428,7 +428,9 @@ module lane_tb;
   initial begin
     logic [31:0] rdata;
     logic bad_delta;
+    logic bad_order;
     bad_delta = $test$plusargs("bad_delta");
+    bad_order = $test$plusargs("bad_order");
     if ($test$plusargs("trace")) begin
       $dumpfile("lane_tb.vcd");
       $dumpvars(0, lane_tb);
@@ -486,6 +488,17 @@ module lane_tb;
     $display("lane_tb: samples with random gaps, set 0");
     take_percent = 70;
     repeat (160 * 32) @(posedge clk);
+
+    if (bad_order) begin
+      $display("lane_tb: fetching from the wrong sub-ring for one cycle, the fetch check must fail");
+      @(negedge clk iff g_lane[0].u_lane.sample_slot && slot_cycle == 5'd3);
+      force g_lane[0].u_lane.fetch_group = 2'd1;
+      @(negedge clk);
+      release g_lane[0].u_lane.fetch_group;
+      repeat (4) @(posedge clk);
+      $display("lane_tb: FAIL, the wrong fetch was not flagged");
+      $finish;
+    end
 
     $display("lane_tb: set changes at block starts");
     for (int k = 0; k < 6; k++) begin

@@ -31,7 +31,7 @@ BENCHES = {
 
 # Runs that must fail, with the message that shows the check caught the fault
 NEGATIVE = {
-    "lane": [("+bad_delta", "delta for tap")],
+    "lane": [("+bad_delta", "delta for tap"), ("+bad_order", "fetch of tap")],
     "canceller": [("+bad_round", "cleaned sample"), ("+bad_pointer", "estimate queue pointer at 3")],
 }
 
