@@ -312,15 +312,11 @@ module lane_tb;
     end
   end
 
-  // Check sums, pages and acknowledges
+  // Check sums and acknowledges
   always @(posedge clk) begin
     if (rst_n) begin
       quiet_cycles = (delta_valid[0] || delta_valid[1]) ? 0 : quiet_cycles + 1;
       for (int l = 0; l < LANES; l++) begin
-        if (active_page[l] != page[l]) begin
-          $error("lane %0d: active_page %h, expected %h", l, active_page[l], page[l]);
-          errors++;
-        end
         if (!coef_ack[l] && coef_rdata[l] != 32'd0) begin
           $error("lane %0d: coef_rdata not zero without coef_ack", l);
           errors++;
@@ -344,6 +340,20 @@ module lane_tb;
           end
         end else if (slot_cycle == 5'd6 && expect_i[l].size() != 0) begin
           $error("lane %0d: psum_valid missing", l);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // Check the pages on the falling edge
+  // The stand-in flips its pages with blocking assignments on the rising edge, so a
+  // check on that edge would race with it.
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (active_page[l] != page[l]) begin
+          $error("lane %0d: active_page %h, expected %h", l, active_page[l], page[l]);
           errors++;
         end
       end
@@ -418,7 +428,9 @@ module lane_tb;
   initial begin
     logic [31:0] rdata;
     logic bad_delta;
+    logic bad_order;
     bad_delta = $test$plusargs("bad_delta");
+    bad_order = $test$plusargs("bad_order");
     if ($test$plusargs("trace")) begin
       $dumpfile("lane_tb.vcd");
       $dumpvars(0, lane_tb);
@@ -476,6 +488,17 @@ module lane_tb;
     $display("lane_tb: samples with random gaps, set 0");
     take_percent = 70;
     repeat (160 * 32) @(posedge clk);
+
+    if (bad_order) begin
+      $display("lane_tb: fetching from the wrong sub-ring for one cycle, the fetch check must fail");
+      @(negedge clk iff g_lane[0].u_lane.sample_slot && slot_cycle == 5'd3);
+      force g_lane[0].u_lane.fetch_group = 2'd1;
+      @(negedge clk);
+      release g_lane[0].u_lane.fetch_group;
+      repeat (4) @(posedge clk);
+      $display("lane_tb: FAIL, the wrong fetch was not flagged");
+      $finish;
+    end
 
     $display("lane_tb: set changes at block starts");
     for (int k = 0; k < 6; k++) begin
