@@ -80,8 +80,8 @@ module pcc_fir_lane #(
   logic sample_slot;
   logic previous_sample_slot;
   logic [4:0] next_cycle;
-  logic [1:0] fetch_group;
-  logic [3:0] ring_window;
+  logic       fetch_group;
+  logic [1:0] ring_window;
 
   assign next_cycle = slot_cycle + 5'd1;
 
@@ -92,14 +92,14 @@ module pcc_fir_lane #(
       final_product <= 1'b0;
       sample_slot <= 1'b0;
       previous_sample_slot <= 1'b0;
-      fetch_group <= 2'd0;
-      ring_window <= 4'd0;
+      fetch_group <= 1'b0;
+      ring_window <= 2'd0;
     end else begin
       last_cycle <= slot_cycle == 5'd30;
       clear_select <= {4{slot_cycle == 5'd4}};
       final_product <= slot_cycle == 5'd3;
-      fetch_group <= next_cycle[4:3];
-      ring_window <= (4'd1 << next_cycle[4:3]) | {4{slot_cycle == 5'd30}};
+      fetch_group <= next_cycle[4];
+      ring_window <= (2'd1 << next_cycle[4]) | {2{slot_cycle == 5'd30}};
       if (last_cycle) begin
         sample_slot <= take_next;
         previous_sample_slot <= sample_slot;
@@ -108,44 +108,37 @@ module pcc_fir_lane #(
   end
 
   // History sub-rings
-  // The history, oldest first, is held as ring0 to ring3 with 8, 8, 8 and 7 entries.
-  // In cycles 8g to 8g + 7 of a sample slot only ring g rotates, and the fetch reads
-  // its head. In cycle 31 they shift as one line, each tail taking the next head and
-  // the tail of ring3 taking the input. A slot without a sample leaves them still.
-  logic [25:0] ring0 [8];
-  logic [25:0] ring1 [8];
-  logic [25:0] ring2 [8];
-  logic [25:0] ring3 [7];
+  // The history, oldest first, is held as ring0 and ring1 with 16 and 15 entries.
+  // In cycles 0 to 15 of a sample slot only ring0 rotates, in cycles 16 to 30 only
+  // ring1, and the fetch reads the head of the rotating one. In cycle 31 they shift
+  // as one line, ring0's tail taking ring1's head and ring1's tail taking the input.
+  // A slot without a sample leaves them still. Two halves rather than four keep the
+  // selects small enough for the outline (design review finding DR-26).
+  logic [25:0] ring0 [16];
+  logic [25:0] ring1 [15];
   logic [25:0] hist_in;
-  logic [25:0] ring3_head;
-  logic [25:0] ring3_entry;
+  logic [25:0] ring1_head;
+  logic [25:0] ring1_entry;
   logic [25:0] ring_out;
   logic [25:0] hist_out;
   logic        ring_shift;
-  logic [3:0]  ring_enable;
-  logic [3:0]  ring_clk;
+  logic [1:0]  ring_enable;
+  logic [1:0]  ring_clk;
   logic        out_enable;
   logic        out_clk;
 
   assign hist_in = {hist_in_q, hist_in_i};
   assign ring_shift = last_cycle | clearing;
-  assign ring3_head = last_cycle ? hist_in : ring3[0];
+  assign ring1_head = last_cycle ? hist_in : ring1[0];
 
   // Shift zeros in while the banks are cleared, so that samples before the first read as zero
-  assign ring3_entry = clearing ? 26'd0 : ring3_head;
+  assign ring1_entry = clearing ? 26'd0 : ring1_head;
 
   // Select the head of the rotating sub-ring
-  always_comb begin
-    case (fetch_group)
-      2'd0: ring_out = ring0[0];
-      2'd1: ring_out = ring1[0];
-      2'd2: ring_out = ring2[0];
-      default: ring_out = ring3_head;
-    endcase
-  end
+  assign ring_out = fetch_group ? ring1_head : ring0[0];
 
   // Clock each sub-ring in its own cycles of a sample slot
-  for (genvar g = 0; g < 4; g++) begin : g_ring_gate
+  for (genvar g = 0; g < 2; g++) begin : g_ring_gate
     assign ring_enable[g] = clearing | (sample_slot & ring_window[g]);
 
     pcc_clock_gate u_ring_gate (
@@ -158,31 +151,17 @@ module pcc_fir_lane #(
 
   // Rotate or shift each sub-ring
   always_ff @(posedge ring_clk[0]) begin
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 15; k++) begin
       ring0[k] <= ring0[k + 1];
     end
-    ring0[7] <= ring_shift ? ring1[0] : ring0[0];
+    ring0[15] <= ring_shift ? ring1[0] : ring0[0];
   end
 
   always_ff @(posedge ring_clk[1]) begin
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 14; k++) begin
       ring1[k] <= ring1[k + 1];
     end
-    ring1[7] <= ring_shift ? ring2[0] : ring1[0];
-  end
-
-  always_ff @(posedge ring_clk[2]) begin
-    for (int k = 0; k < 7; k++) begin
-      ring2[k] <= ring2[k + 1];
-    end
-    ring2[7] <= ring_shift ? ring3[0] : ring2[0];
-  end
-
-  always_ff @(posedge ring_clk[3]) begin
-    for (int k = 0; k < 6; k++) begin
-      ring3[k] <= ring3[k + 1];
-    end
-    ring3[6] <= ring3_entry;
+    ring1[14] <= ring1_entry;
   end
 
   assign out_enable = (last_cycle & sample_slot) | clearing;

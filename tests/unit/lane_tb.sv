@@ -492,7 +492,7 @@ module lane_tb;
     if (bad_order) begin
       $display("lane_tb: fetching from the wrong sub-ring for one cycle, the fetch check must fail");
       @(negedge clk iff g_lane[0].u_lane.sample_slot && slot_cycle == 5'd3);
-      force g_lane[0].u_lane.fetch_group = 2'd1;
+      force g_lane[0].u_lane.fetch_group = 1'b1;
       @(negedge clk);
       release g_lane[0].u_lane.fetch_group;
       repeat (4) @(posedge clk);
