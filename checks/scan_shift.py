@@ -17,6 +17,8 @@ KIT_VERILOG = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "l
 MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
 TOP = "shamal_pcc"
 DRIVEN = {"core_clk", "axil_clk", "core_rst_n", "axil_rst_n", "scan_mode", "scan_en", "scan_in"}
+# Spare flops keep their inputs tied until a metal change uses them, so no chain may start or end on one.
+SPARE_PREFIX = "spare_"
 
 
 def read_chains(path):
@@ -236,6 +238,9 @@ def main():
         # Check the chain ends named by the description
         with open(netlist) as handle:
             names = set(re.findall(r"^\s*sky130_fd_sc_hd__s(?:e)?df\w+\s+\\?(\S+)", handle.read(), re.M))
+        spares = {name for name in names if name.startswith(SPARE_PREFIX)}
+        names -= spares
+        check.log(f"{len(names)} scan flops in the netlist, {len(spares)} spare flops left out")
         for k in range(CHAIN_COUNT):
             for end in ("first", "last"):
                 if chains[k][end] not in names:

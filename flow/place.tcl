@@ -54,6 +54,9 @@ foreach inst [lsort -unique $reset_cells] {
 }
 puts "place: $index reset synchroniser cells moved to the middle of the core"
 
+# Spare cells
+source flow/spares.tcl
+
 # Scan chains by location
 source flow/scan_stitch.tcl
 

@@ -38,6 +38,8 @@ set flops {}
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__s*df* [[$inst getMaster] getName]]} continue
+  # Leave spare flops off the chains, because their inputs stay tied until a metal change uses them.
+  if {[string first $spare_prefix [$inst getName]] == 0} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {$root eq ""} { error "scan stitch: no clock port found for [$inst getName]" }
   dict lappend domains $root $inst

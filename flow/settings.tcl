@@ -43,6 +43,33 @@ set npc_padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set place_seed 1
 set reset_port_names {core_rst_n axil_rst_n}
 
+# Spare cells
+# Groups of gates and scan flops for later metal changes, about 1% of the placed cells, on a grid over the
+# core with twice the density around the units named here. The tie cell's low output ties every input of
+# its group, clock and reset included, so that the flops hold still.
+set spare_prefix spare_
+set spare_group_count 72
+set spare_cells {
+  inverter_a sky130_fd_sc_hd__inv_2
+  inverter_b sky130_fd_sc_hd__inv_2
+  nand_a sky130_fd_sc_hd__nand2_1
+  nand_b sky130_fd_sc_hd__nand2_1
+  nor_a sky130_fd_sc_hd__nor2_1
+  nor_b sky130_fd_sc_hd__nor2_1
+  mux sky130_fd_sc_hd__mux2_1
+  and_or sky130_fd_sc_hd__a21oi_1
+  or_and sky130_fd_sc_hd__o21ai_1
+  and_or_pair sky130_fd_sc_hd__a22oi_1
+  or_and_pair sky130_fd_sc_hd__o22ai_1
+  flop sky130_fd_sc_hd__sdfxtp_1
+  reset_flop sky130_fd_sc_hd__sdfrtp_1
+}
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_dense_units {{u_canceller} {u_regs u_axil_slave}}
+set spare_dense_radius 320.0
+# Keep each group this far from an SRAM, so that legalisation does not push it into the keep-out.
+set spare_macro_clearance 20.0
+
 # Clock tree
 set cts_max_skew 0.45
 # Aim clock pins at 0.25 ns at the slow corner, which is about the 0.15 ns limit at typical.

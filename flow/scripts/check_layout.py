@@ -19,6 +19,8 @@ SIDES = [
     (r"^(s_axil_|irq$|scan_|core_clk$|axil_clk$|core_rst_n$|axil_rst_n$)", "south"),
 ]
 RESET_PORTS = {"core_rst_n", "axil_rst_n"}
+# Spare flops keep their inputs tied until a metal change uses them, so they belong to no scan chain.
+SPARE_PREFIX = "spare_"
 MODES = ["constraints/shamal_pcc.sdc", "constraints/shamal_pcc_shift.sdc"]
 faults = []
 
@@ -165,7 +167,8 @@ def scan_loads(net, depth=0):
 
 
 def check_chains(block, chain_report):
-    flops = {inst.getName(): inst for inst in block.getInsts() if re.match(r"sky130_fd_sc_hd__s(e)?df", inst.getMaster().getName())}
+    flops = {inst.getName(): inst for inst in block.getInsts() if re.match(r"sky130_fd_sc_hd__s(e)?df", inst.getMaster().getName())
+             and not inst.getName().startswith(SPARE_PREFIX)}
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"sky130_fd_sc_hd__e?df", inst.getMaster().getName())]
     if plain:
         fault(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
@@ -197,6 +200,8 @@ def check_chains(block, chain_report):
                 changes += 1
                 net = inst.findITerm("Q").getNet()
                 continue
+            if inst.getName().startswith(SPARE_PREFIX):
+                fault(f"chain {k} runs through the spare flop {inst.getName()}")
             if inst.getName() in seen:
                 fault(f"chain {k} loops at {inst.getName()}")
                 break
