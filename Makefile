@@ -27,7 +27,7 @@ LAYOUT_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SDC=$(SDC) FL
   FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) FLOW_ECO_HOOK=$(ECO_HOOK)
 
 .PHONY: all platform synth equiv equiv-routed floorplan place cts route eco finish gds views image early check-floorplan check-place \
-  signoff check-rules check-clocks check-utilization check-scan check-reset mutant-proofs clean FORCE
+  signoff check-rules check-clocks check-utilization check-scan check-reset check-spares image-spares mutant-proofs clean FORCE
 
 all: gds equiv equiv-routed check-floorplan check-place early
 
@@ -156,13 +156,22 @@ runs/layout.png: $(STAGES)/6_final.def flow/scripts/layout_image.tcl
 	  openroad -exit -no_init flow/scripts/layout_image.tcl > $(FLOW)/layout_image.log 2>&1
 	python3 flow/scripts/copy_image.py $(FLOW)/layout.png $@
 
+# Picture of the SRAMs and the spare cells alone
+# SPARES_DEF=build/shamal_pcc/4_cts.def draws an earlier stage.
+SPARES_DEF ?= $(STAGES)/6_final.def
+image-spares: runs/layout_spares.png
+runs/layout_spares.png: $(SPARES_DEF) flow/scripts/spare_image.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM) FLOW_DEF=$(SPARES_DEF) FLOW_IMAGE=$(FLOW)/layout_spares.png \
+	  openroad -exit -no_init flow/scripts/spare_image.tcl > $(FLOW)/spare_image.log 2>&1
+	python3 flow/scripts/copy_image.py $(FLOW)/layout_spares.png $@
+
 # Sign-off
 # Sign-off run, then the project's own checks; every one runs, and any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 signoff: $(STAGES)/6_final.gds
 	status=0; signoff run signoff/shamal_pcc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-rules check-clocks check-utilization check-scan check-reset || status=1; \
+	$(MAKE) --no-print-directory -k check-rules check-clocks check-utilization check-scan check-reset check-spares || status=1; \
 	exit $$status
 
 check-rules: $(STAGES)/6_final.def
@@ -181,6 +190,9 @@ check-scan: $(STAGES)/6_final.def
 
 check-reset:
 	SIM=$(RESET_SIM) python3 checks/reset_xcheck.py
+
+check-spares: $(STAGES)/6_final.def
+	openroad -python -exit checks/spare_cells.py $(STAGES)/6_final.def --platform $(PLATFORM)
 
 # Checks
 check-floorplan: $(STAGES)/2_floorplan.odb

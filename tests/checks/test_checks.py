@@ -16,6 +16,8 @@ sys.path.insert(0, os.path.join(ROOT, "checks"))
 import rule_cases  # noqa: E402
 import rule_report  # noqa: E402
 import scan_cases  # noqa: E402
+import spare_cases  # noqa: E402
+import spare_cells  # noqa: E402
 
 CELLS = "sky130_fd_sc_hd__"
 PENDING = os.path.join(ROOT, "tests", "cases", "rule_pending")
@@ -381,3 +383,42 @@ def test_sram_tracks_without_met4(platform, tmp_path):
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
     print(result.stdout[-3000:])
     assert result.returncode != 0 and "[sram_tracks] FAIL" in result.stdout and "no met4 signal pin" in result.stdout
+
+
+# Spare cells
+
+SPARE_SETTINGS = os.path.join(ROOT, "flow", "settings.tcl")
+
+
+def spare_command(case, tmp_path, platform):
+    return openroad_python("spare_cells.py", case, "--platform", platform, "--settings", SPARE_SETTINGS,
+                           "--list", str(tmp_path / "spares.txt"))
+
+
+def test_spare_cells_clean(platform, tmp_path):
+    settings = spare_cells.read_settings(SPARE_SETTINGS)
+    prefix, groups, _, cells = settings
+    case = spare_cases.make_case(str(tmp_path / "clean.def"), platform, settings)
+    output = expect_pass(spare_command(case, tmp_path, platform), "spare_cells")
+    total = groups * (len(cells) + 1)
+    assert f"{total} spare cells in all, {total} asked for" in output, output
+    assert re.search(rf"\[spare_cells\] conb_1 +{groups}\n", output), output
+    listed = (tmp_path / "spares.txt").read_text().splitlines()
+    assert len(listed) == total + 2 and listed[1] == "name kind x_um y_um", listed[:3]
+    assert f"{prefix}0_tie conb_1 " in "\n".join(listed), listed[:3]
+
+
+@pytest.mark.parametrize("change, words", [
+    ({"drop": "spare_3_mux"}, ["1 spares missing, such as spare_3_mux"]),
+    ({"untie": ("spare_5_nand_a", "B")}, ["1 input pins not tied to their group's tie cell, such as spare_5_nand_a/B"]),
+    ({"open_input": ("spare_7_reset_flop", "RESET_B")}, ["input pins not tied", "spare_7_reset_flop/RESET_B"]),
+    ({"load": ("spare_2_inverter_a", "Y")}, ["1 output pins loaded, such as spare_2_inverter_a/Y"]),
+])
+def test_spare_cells_broken(platform, tmp_path, change, words):
+    settings = spare_cells.read_settings(SPARE_SETTINGS)
+    case = spare_cases.make_case(str(tmp_path / "broken.def"), platform, settings, **change)
+    expect_fail(spare_command(case, tmp_path, platform), "spare_cells", words)
+
+
+def test_spare_cells_missing_database(platform, tmp_path):
+    expect_fail(spare_command(str(tmp_path / "none.def"), tmp_path, platform), "spare_cells", ["DEF not found"])
