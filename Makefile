@@ -48,8 +48,8 @@ $(STAMPS)/floorplan: $(STAGES)/synth/synth.v FORCE
 	@$(STAMP) $@ $(STAGES)/synth/synth.v $(PLATFORM)/rules.json $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/macro_power.tcl $(SDC_ALL)
 
 $(STAMPS)/place: $(STAGES)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(STAGES)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
-	  flow/density.tcl $(PLACE_HOOK)
+	@$(STAMP) $@ $(STAGES)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/reset_trees.tcl flow/reset_slew.tcl \
+	  flow/spares.tcl flow/scan_stitch.tcl flow/density.tcl $(PLACE_HOOK)
 
 $(STAMPS)/cts: $(STAGES)/3_place.odb FORCE
 	@$(STAMP) $@ $(STAGES)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl $(SDC_ALL) $(CTS_HOOK)

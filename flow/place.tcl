@@ -20,39 +20,8 @@ source flow/density.tcl
 write_db $results/3_1_global.odb
 write_def $results/3_1_global.def
 
-# Reset synchronisers in the middle of the core
-# A synchroniser's first stage is timed from its reset port within one core period, and its output must
-# reach the reset pins all over the die within one period too. The placer leaves these few cells wherever
-# their many loads pull them, so they and the other first loads of the ports are moved to the middle of
-# the core, straight above the reset ports, where both ways stay short.
-set reset_cells {}
-foreach port_name $reset_port_names {
-  set bterm [$block findBTerm $port_name]
-  foreach iterm [[$bterm getNet] getITerms] { lappend reset_cells [$iterm getInst] }
-}
-foreach inst [$block getInsts] {
-  if {[regexp {\.stage\\?\[[01]\\?\]} [$inst getName]]} { lappend reset_cells $inst }
-}
-set port_x 0
-set port_count 0
-foreach port_name $reset_port_names {
-  foreach bpin [[$block findBTerm $port_name] getBPins] {
-    set box [$bpin getBBox]
-    incr port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr port_count
-  }
-}
-set port_x [expr {$port_x / $port_count}]
-set core_box [$block getCoreArea]
-set middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
-set step [expr {round(6.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set index 0
-foreach inst [lsort -unique $reset_cells] {
-  if {[$inst isFixed]} continue
-  $inst setLocation [expr {$port_x + (($index % 6) - 3) * $step}] [expr {$middle_y + ($index / 6) * $step}]
-  incr index
-}
-puts "place: $index reset synchroniser cells moved to the middle of the core"
+# Reset synchronisers, copies and their trees
+source flow/reset_trees.tcl
 
 # Spare cells
 source flow/spares.tcl
@@ -132,6 +101,7 @@ foreach bterm [$block getBTerms] {
 # Electrical repair and first legal placement
 estimate_parasitics -placement
 repair_design
+source flow/reset_slew.tcl
 legalise $block first
 
 # Repair on legal positions

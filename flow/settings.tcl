@@ -43,6 +43,25 @@ set npc_padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set place_seed 1
 set reset_port_names {core_rst_n axil_rst_n}
 
+# Reset trees
+# Every unit's reset copy, and each synchroniser named here, stands at the centre of its own loads. A net
+# behind a reset root with at least the least count of set and clear pins gets a buffer tree: leaves of
+# at most the given loads and span, and branches of at most the given fanout. Buffers are chosen by the
+# estimated load in pF, the smallest whose bound covers it.
+set reset_moved_synchronisers {u_regs_reset}
+set reset_pins {RESET_B SET_B}
+set reset_trace_depth 5
+set reset_tree_min_loads 4
+set reset_leaf_loads 24
+set reset_leaf_span 300.0
+set reset_branch_fanout 8
+set reset_branch_span 1200.0
+set reset_buffers {sky130_fd_sc_hd__buf_4 0.060 sky130_fd_sc_hd__buf_8 0.150 sky130_fd_sc_hd__buf_12 10.0}
+set reset_tree_max_slew 0.60
+# A tree net over the slew limit whose farthest load is nearer than this to its driver gets no repeater,
+# since its slew then comes from the driver and its inputs.
+set reset_repeater_reach 250.0
+
 # Spare cells
 # Groups of gates and scan flops for later metal changes, about 1% of the placed cells, on a grid over the
 # core with twice the density around the units named here. The tie cell's low output ties every input of
