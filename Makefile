@@ -49,19 +49,19 @@ $(STAMPS)/floorplan: $(STAGES)/synth/synth.v FORCE
 
 $(STAMPS)/place: $(STAGES)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(STAGES)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/reset_trees.tcl flow/reset_slew.tcl \
-	  flow/spares.tcl flow/scan_stitch.tcl flow/density.tcl $(PLACE_HOOK)
+	  flow/spares.tcl flow/scan_stitch.tcl flow/density.tcl flow/reset_report.tcl $(PLACE_HOOK)
 
 $(STAMPS)/cts: $(STAGES)/3_place.odb FORCE
-	@$(STAMP) $@ $(STAGES)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl $(SDC_ALL) $(CTS_HOOK)
+	@$(STAMP) $@ $(STAGES)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl flow/reset_report.tcl $(SDC_ALL) $(CTS_HOOK)
 
 $(STAMPS)/route: $(STAGES)/4_cts.odb FORCE
-	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/clock_nets.tcl flow/report.tcl $(SDC_ALL) $(ROUTE_HOOK)
+	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/clock_nets.tcl flow/report.tcl flow/reset_report.tcl $(SDC_ALL) $(ROUTE_HOOK)
 
 $(STAMPS)/eco: $(STAGES)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(STAGES)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco.tcl flow/extraction.tcl flow/clock_nets.tcl flow/clock_stubs.tcl $(SDC_ALL) $(ECO_HOOK) $(ROUTE_HOOK)
 
 $(STAMPS)/finish: $(STAGES)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $(STAGES)/5_3_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/extraction.tcl flow/report.tcl $(SDC_ALL)
+	@$(STAMP) $@ $(STAGES)/5_3_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/extraction.tcl flow/report.tcl flow/reset_report.tcl $(SDC_ALL)
 
 $(STAMPS)/gds: $(STAGES)/6_final.def FORCE
 	@$(STAMP) $@ $(STAGES)/6_final.def flow/scripts/merge_gds.py $(CELL_GDS)

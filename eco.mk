@@ -48,7 +48,7 @@ $(ECO_STAMPS)/route: $(ECO)/eco_2_place.odb FORCE
 
 $(ECO_STAMPS)/finish: $(ECO)/eco_3_route.odb FORCE
 	@$(ECO_STAMP) $@ $(ECO)/eco_3_route.odb flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/finish.tcl \
-	  flow/extraction.tcl flow/report.tcl $(ECO_SDC)
+	  flow/extraction.tcl flow/report.tcl flow/reset_report.tcl $(ECO_SDC)
 
 $(ECO_STAMPS)/gds: $(ECO)/6_final.def FORCE
 	@$(ECO_STAMP) $@ $(ECO)/6_final.def flow/scripts/merge_gds.py $(ECO_CELL_GDS)

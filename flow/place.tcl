@@ -129,5 +129,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 report_checks -path_delay min -group_path_count 5 > $results/3_place_hold.txt
 report_design_area > $results/3_place_area.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/3_place_electrical.txt
+set reset_report $results/3_place_resets.txt
+source flow/reset_report.tcl
 report_worst_slack -max
 puts "place: done"

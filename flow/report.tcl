@@ -18,6 +18,10 @@ foreach corner $flow_corners {
   report_clock_latency -scenes $corner >> $report.$corner.clocks.txt
 }
 
+# Reset paths
+set reset_report ${report}_resets.txt
+source flow/reset_report.tcl
+
 # Area and limits
 report_design_area > $report.area.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.txt
