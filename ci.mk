@@ -47,6 +47,8 @@ ci-layout: place
 	$(MAKE) finish
 	@echo "ci: router DRC, unrouted nets and slack of the routed design"
 	openroad -python -exit checks/route_gate.py build/shamal_pcc/6_final.def
+	@echo "ci: spare cells of the routed design"
+	$(MAKE) check-spares
 	@echo "ci: equivalence of the synthesized netlist with the RTL, and of the routed netlist with it"
 	$(MAKE) equiv equiv-routed
 
