@@ -990,6 +990,126 @@ The clock stage therefore builds the trunk itself:
 In run 17 the registers see ``core_clk`` 2.71 to 3.44 ns after the port
 at ss on the flow's extraction, with the 5% derates.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronisers that the reset ports feed stand in the middle of the
+core, straight above the reset pins, with their test bypass cells and the
+two inverters behind ``core_rst_n``, because their first stages are bound
+to the ports by one core period. Each reset copy, and the register file's
+synchroniser ``u_regs_reset``, is moved after global placement to the
+centre of the set and clear pins that it drives.
+
+Every reset net with four or more set and clear pins then gets a buffer
+tree that the placement script builds. A leaf buffer drives at most 24
+pins within 300 um and stands at their centre. A net with more than 8
+leaves gets branch buffers, each at the centre of up to 8 leaves, and a
+net with more than one top buffer gets a root buffer beside its driver.
+Each buffer is a ``buf_4``, ``buf_8`` or ``buf_12``, chosen by its
+estimated load. A net that runs from a synchroniser in the middle to a
+tree, to a unit's cells or to a few set and clear pins (a feeder) gets a
+``buf_12`` beside its driver, which is a small bypass cell. After the
+first repair the script sizes buffers up on estimated wires, and adds a
+repeater halfway along a long wire, until the pins of every tree net see
+less than 0.6 ns of slew. The nets and buffers of the trees are marked
+dont_touch, so that later repair leaves them. Without the trees, repair
+buffered each net as a chain of single-fanout buffers, 29 of them between
+``u_regs_reset`` and the register file at the clock tree stage.
+
+Repair also buffers the nets ahead of set and clear pins against
+crosstalk, which no limit of the sign-off asks for, and it reports the
+tree nets that it may not buffer (RSZ-9971). Keep an eye on that figure
+when the routing changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset net
+     - Set and clear pins
+     - Buffers (leaf, branch, root)
+     - Repeaters
+   * - Each lane's copy
+     - 31
+     - 2, 0, 1 (lane 7: 6, 0, 1)
+     - 0
+   * - Each gradient engine's copy
+     - 11
+     - 6, 0, 1 (engine 1: 1, 0, 0)
+     - 1 (engine 1: 0)
+   * - ``u_canceller_reset`` (with the power monitor)
+     - 105
+     - 17, 3, 1
+     - 1
+   * - ``u_fine_delay_reset``
+     - 81
+     - 7, 0, 1
+     - 0
+   * - ``u_regs_reset``
+     - 198, and 12 behind the AND with the AXI reset
+     - 14, 2, 1, and 4, 0, 1
+     - 0
+   * - ``u_sequencer_reset``
+     - 39
+     - 10, 2, 1
+     - 0
+   * - ``u_updater_reset``
+     - 282
+     - 22, 4, 1
+     - 1
+   * - ``u_axil_reset``
+     - 39
+     - 5, 0, 1
+     - 0
+   * - ``core_rst_n`` to the copies and synchronisers
+     - 36
+     - 21, 4, 1
+     - 9
+   * - Four feeders of ``u_axil_reset``, ``u_axil_reset_core`` and
+       ``u_axil_reset_link``
+     - 1 or 2 each
+     - 1 each
+     - 2 in all
+
+The placement stage lists each tree in ``3_place_reset_trees.txt``, and
+every stage from placement on writes the recovery and removal slack of
+each reset, with the buffers on its worst path, to ``*_resets.txt``
+beside its database.
+
+Spare cells
+~~~~~~~~~~~
+
+The placement stage adds 72 groups of spare cells for later metal
+changes, 1,008 cells and 8,558 um2 (0.13 points of utilization), after
+global placement. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``inv_2``, ``nand2_1``, ``nor2_1``
+     - 2 each
+   * - ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``o22ai_1``
+     - 1 each
+   * - ``sdfxtp_1``, ``sdfrtp_1``
+     - 1 each
+   * - ``conb_1``
+     - 1
+
+The groups stand on a square grid centred in the core, at the widest pitch
+that gives 72 points outside the SRAMs, their halo and every placement
+blockage with 20 um to spare (234 um in run 26). Each grid point
+within 320 um of the centre of the canceller's cells, or of the centre of
+the register file and AXI slave cells, gets a partner in the middle of a
+grid square beside it, so that the density is doubled there. Every cell is
+named ``spare_GROUP_KIND``. The tie cell's low output ties every input of
+its group, clock and reset included, so that the flops hold still, and
+every output is left unconnected. The gates, tie cells and tie nets are
+dont_touch. The flops are not, because a dont_touch flop stops the clock
+tree builder. The scan stitching leaves the spare flops out of the chains,
+and the placement and scan checks skip them by their prefix.
+``make check-spares`` holds the final layout to these settings.
+
 Power grid
 ~~~~~~~~~~
 
