@@ -1017,9 +1017,9 @@ buffered each net as a chain of single-fanout buffers, 29 of them between
 ``u_regs_reset`` and the register file at the clock tree stage.
 
 Repair also buffers the nets ahead of set and clear pins against
-crosstalk, which no limit of the sign-off asks for, and it reports the
-tree nets that it may not buffer (RSZ-9971). Keep an eye on that figure
-when the routing changes.
+crosstalk, which no limit of the sign-off asks for, and its log warns of
+the tree nets that it may not buffer. Keep an eye on that count when the
+routing changes.
 
 .. list-table::
    :header-rows: 1

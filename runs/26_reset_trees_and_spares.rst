@@ -111,9 +111,9 @@ Open
 
 * Nothing was routed, so the routed slack, the utilization of the final
   layout and the sign-off checks on it are not known.
-* Repair reports 27 tree nets that it would have buffered against
-  crosstalk (RSZ-9971, the worst a repeater net of engine 0's tree at
-  0.74 of the supply). No sign-off limit covers it.
+* Repair warns of 27 tree nets that it would have buffered against
+  crosstalk, the worst a repeater net of engine 0's tree, which a switching
+  neighbour could move by 0.74 of the supply. No sign-off limit covers it.
 * The net from ``core_rst_n`` to the synchronisers in the middle stays with
   repair. Of the 14 buffers on the port's worst path, the port buffer and 6
   of repair lie on it, and 3 repeaters lie on the top level of the tree,
