@@ -26,7 +26,8 @@ LAYOUT_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_RESULTS=$(STAGES) FLOW_SDC=$(SDC) FL
   FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) FLOW_ECO_HOOK=$(ECO_HOOK)
 
 .PHONY: all platform synth equiv equiv-routed floorplan place cts route eco finish gds views image early check-floorplan check-place \
-  signoff check-rules check-clocks check-utilization check-scan check-reset power-monitor mutant-proofs clean FORCE
+  signoff check-rules check-clocks check-utilization check-scan check-reset check-spares image-spares power-monitor \
+  mutant-proofs clean FORCE
 
 all: gds equiv equiv-routed check-floorplan check-place early
 
@@ -47,19 +48,20 @@ $(STAMPS)/floorplan: $(STAGES)/synth/synth.v FORCE
 	@$(STAMP) $@ $(STAGES)/synth/synth.v $(PLATFORM)/rules.json $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/macro_power.tcl $(SDC_ALL)
 
 $(STAMPS)/place: $(STAGES)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(STAGES)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl $(PLACE_HOOK)
+	@$(STAMP) $@ $(STAGES)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/reset_trees.tcl flow/reset_slew.tcl \
+	  flow/spares.tcl flow/scan_stitch.tcl flow/density.tcl flow/reset_report.tcl $(PLACE_HOOK)
 
 $(STAMPS)/cts: $(STAGES)/3_place.odb FORCE
-	@$(STAMP) $@ $(STAGES)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl $(SDC_ALL) $(CTS_HOOK)
+	@$(STAMP) $@ $(STAGES)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl flow/reset_report.tcl $(SDC_ALL) $(CTS_HOOK)
 
 $(STAMPS)/route: $(STAGES)/4_cts.odb FORCE
-	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/clock_nets.tcl flow/report.tcl $(SDC_ALL) $(ROUTE_HOOK)
+	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/clock_nets.tcl flow/report.tcl flow/reset_report.tcl $(SDC_ALL) $(ROUTE_HOOK)
 
 $(STAMPS)/eco: $(STAGES)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(STAGES)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco.tcl flow/extraction.tcl flow/clock_nets.tcl flow/clock_stubs.tcl $(SDC_ALL) $(ECO_HOOK) $(ROUTE_HOOK)
 
 $(STAMPS)/finish: $(STAGES)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $(STAGES)/5_3_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/extraction.tcl flow/report.tcl $(SDC_ALL)
+	@$(STAMP) $@ $(STAGES)/5_3_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/extraction.tcl flow/report.tcl flow/reset_report.tcl $(SDC_ALL)
 
 $(STAMPS)/gds: $(STAGES)/6_final.def FORCE
 	@$(STAMP) $@ $(STAGES)/6_final.def flow/scripts/merge_gds.py $(CELL_GDS)
@@ -159,14 +161,23 @@ runs/layout.png: $(STAGES)/6_final.def flow/scripts/layout_image.tcl
 	  openroad -exit -no_init flow/scripts/layout_image.tcl > $(FLOW)/layout_image.log 2>&1
 	python3 flow/scripts/copy_image.py $(FLOW)/layout.png $@
 
+# Picture of the SRAMs and the spare cells alone
+# SPARES_DEF=build/shamal_pcc/4_cts.def draws an earlier stage.
+SPARES_DEF ?= $(STAGES)/6_final.def
+image-spares: runs/layout_spares.png
+runs/layout_spares.png: $(SPARES_DEF) flow/scripts/spare_image.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM) FLOW_DEF=$(SPARES_DEF) FLOW_IMAGE=$(FLOW)/layout_spares.png \
+	  openroad -exit -no_init flow/scripts/spare_image.tcl > $(FLOW)/spare_image.log 2>&1
+	python3 flow/scripts/copy_image.py $(FLOW)/layout_spares.png $@
+
 # Sign-off
 # Sign-off run, then the project's own checks; every one runs, and any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 signoff: $(STAGES)/6_final.gds
 	status=0; signoff run signoff/shamal_pcc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-rules check-clocks check-utilization check-scan check-reset power-monitor \
-	  mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory -k check-rules check-clocks check-utilization check-scan check-reset check-spares \
+	  power-monitor mutant-proofs || status=1; \
 	exit $$status
 
 check-rules: $(STAGES)/6_final.def
@@ -185,6 +196,9 @@ check-scan: $(STAGES)/6_final.def
 
 check-reset:
 	SIM=$(RESET_SIM) python3 checks/reset_xcheck.py
+
+check-spares: $(STAGES)/6_final.def
+	openroad -python -exit checks/spare_cells.py $(STAGES)/6_final.def --platform $(PLATFORM)
 
 # Power monitor runs and the depth run on the RTL, with the bad inputs that must fail
 power-monitor:
