@@ -7,7 +7,11 @@ plan later added DR-12 to DR-16. DR-17 was found in the first runs of
 the whole design. DR-19 to DR-23 come from a review of the block power
 monitor of release 1.1, made on its specification and a draft of its RTL
 before the ECO patch was written, apart from the work that wrote them.
-DR-24 was found in the first ECO layouts. Each row gives the failing case, its
+DR-24 was found in the first ECO layouts. DR-26 to DR-28 come from a
+review of release 2.0's power plan (the specification's section Power
+plan), made by a reader who had not written it, on the plan, the
+specification and release 1.1's power figures, before any measure was laid
+out. Each row gives the failing case, its
 severity, the change made, and the bench run or flow check that covers it.
 Bench runs are named by their ``+test=`` argument (see
 *Shamal-PCC verification*).
@@ -271,3 +275,48 @@ Bench runs are named by their ``+test=`` argument (see
        on the patched RTL, the ECO flow's timing, the sign-off slack check
        and ``checks/clock_report.py`` on the ECO layout (release 1.1
        record)
+   * - DR-26
+     - The plan counted the four history sub-rings of M2 as about 8,000
+       um2. Counted by cell, the 4:1 fetch select and three 26-bit tail
+       selects come to about 1,720 um2 a lane, 13,800 um2 in all (0.21
+       points), while release 1.1 already stood at 55.62% against the
+       55.5% end of the band. Run 28, with M1 and four sub-rings, ended at
+       55.69% before any spare cell.
+     - major
+     - Two halves of 16 and 15 entries, with one 2:1 fetch select and one
+       tail select, about 600 um2 a lane. Each history flop is clocked in
+       17 of 32 cycles, for about 23 mW in place of 37. The plan states
+       each measure's area and the utilization that results.
+     - the lane unit bench (fetch check against a plain shift register,
+       ``+bad_order`` must fail), the bench runs, ``checks/utilization.py``
+       and the power figure on release 2.0's layout (release 2.0 record)
+   * - DR-27
+     - A bench run that resets the core after traffic writes no
+       coefficients, and one that writes coefficients resets only at power
+       up, so no top-level run shows a history left uncleared after a core
+       reset. A mutant that drops a clearing term of a sub-ring's gate or
+       tail select passes every run of the locked bench.
+     - major
+     - The lane unit bench resets the lanes in mid-run after 50 slots of
+       samples, loads non-zero coefficients after the clearing and checks
+       every partial sum against its model, whose history is cleared by
+       the reset. The top-level bench is locked for this release, so a
+       survivor of the sign-off command's draw in the clearing logic is
+       listed with this reason.
+     - lane unit bench (``core reset in mid-run``), the sign-off mutant
+       check (release 2.0 record)
+   * - DR-28
+     - The plan said that the SRAM clock gate adds a cell ahead of each
+       SRAM clock pin, which the tree builder balances. Worked at ss, the
+       gate's 0.33 to 0.36 ns on the latest SRAM pins (3.65 ns in release
+       1.1) gives about 0.68 ns of skew, and the trunk's pads can only
+       delay the other 25,000 sinks.
+     - major
+     - The clock trunk hangs each gate from its region's tap, in place of
+       the buffer that drove the SRAM pin alone, so the gate's delay takes
+       the place of that buffer's. The plan says so, and the clock report
+       runs at every corner on the first layout with the gates: 0.400 ns
+       of skew and 3.561 ns of insertion at ss on the flow's extraction
+       (run 27).
+     - ``checks/clock_report.py`` on run 27's and release 2.0's layouts, the
+       sign-off clocks and slack checks (release 2.0 record)

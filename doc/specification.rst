@@ -903,11 +903,10 @@ Measures
    * - M1. Stop each SRAM port's clock in cycles without an access
      - 27.3 mW
      - yes
-   * - M2. Split each lane's history ring into four gated sub-rings
-     - 35 mW
+   * - M2. Split each lane's history ring into two gated halves
+     - about 23 mW
      - yes
-   * - M3. Gate the interpolator's pipeline registers by their valid
-       strobes
+   * - M3. Gate the interpolator's pipeline registers
      - about 1.5 mW
      - if it stays small
    * - W1. Split the engines' accumulator rings in the same way
@@ -923,12 +922,15 @@ Measures
      - about 3 mW
      - no
 
-With M1 and M2 the plan comes to about 302 mW, 25 mW inside the target,
-which covers the error of these estimates.
+With M1 and M2 the plan comes to about 314 mW, 13 mW inside the target,
+which covers the error of these estimates. Four sub-rings in M2 would
+save about 37 mW, but their selects cost about 13,800 um2 and take the
+block out of its utilization band (design review finding DR-26).
 
 **M1.** Each SRAM wrapper puts the clock of each port through its own
-``pcc_clock_gate``, enabled while the port is selected (``csb`` low) and
-forced on by ``scan_en``. Port 0 of a coefficient bank is used by the
+``pcc_clock_gate``, enabled while the port is selected (``csb`` low), in
+the cycle after (so that the macro registers the deselect) and while the
+unit is in reset, and forced on by ``scan_en``. Port 0 of a coefficient bank is used by the
 clearing after reset, the updater's writes (32 words a bank every four
 blocks, 0.4% of cycles) and register accesses, so 16.2 mW is saved over
 the eight banks. Port 0 of the window and of each gradient history is
@@ -939,39 +941,46 @@ comes from a register, so the gate's enable is settled early in the cycle
 before the edge that the macro samples. The kit's model sets ``dout`` to
 X after every rising edge and loads it after the falling edge of a read.
 With the clock stopped ``dout`` holds, and no reader takes ``dout`` except
-in the cycle after a read. The gate adds one cell ahead of each SRAM clock
-pin, which the tree builder balances, so insertion at the SRAMs rises by
-that cell's delay and hold at the SRAM inputs is repaired at the fast
-corner as before. In scan shift ``scan_en`` opens every gate, so the
-macros are clocked as today. Area: 12 gates, about 200 um2. A mutant that
+in the cycle after a read. The clock trunk hangs each gate from its
+region's tap in place of the buffer that drove the SRAM pin alone, so the
+gate's delay takes that buffer's place (design review finding DR-28).
+Hold at the SRAM inputs is repaired at the fast corner as before. In scan
+shift ``scan_en`` opens every gate, so the macros are clocked as today.
+Area: 22 gates and 22 flops, about 1,000 um2. On layouts, M1 took
+29.7 mW off the figure (run 26 to run 27) and left the skew at 0.400 ns
+and the insertion at 3.561 ns at ss on the flow's extraction. A mutant that
 holds a gate open changes only an idle macro's clock, which the sign-off
 command sets aside; one that holds it shut loses reads or writes, which
 the bench sees.
 
-**M2.** The ring ``R[0..30]`` (``R[0]`` the oldest sample) becomes four
-sub-rings of 8, 8, 8 and 7 entries. In cycles ``8g`` to ``8g+7`` of a
-sample slot only sub-ring ``g`` rotates, and the fetch reads its head
-through a 4:1 select. Cycle 31 still reads ``hist_in``. In cycle 31 of a
-sample slot every sub-ring shifts once, each tail taking the next
-sub-ring's head and the last tail taking ``hist_in``. The clearing shifts
-zeros through all four in every cycle, as it does today. The samples
-fetched in a sample slot are exactly today's. Each ring flop is then
-clocked in 9 of 32 cycles, which saves 29 mW of register power and about
-6 mW of the tree below the four gates. The fetch path gains the 4:1
-select (about 0.5 ns at ss) ahead of ``sample_fetch``, which had more
-than 4 ns to spare at ss after the clock tree of run 26 (release 1.1's
-RTL built natively). The four gated branches join the tree's leaves, each gate's
-enable comes from a register, and the gates are forced on in scan shift.
-Area: about 26 four-input multiplexers, three tail selects and four gates
-a lane, about 8,000 um2 over the lanes. A mutant in a window decode or a
-tail select fetches a wrong sample in a sample slot, which the bench's
-cleaned output shows; one that keeps a sub-ring clocked changes nothing
-that an output sees and is set aside by the sign-off proof.
+**M2.** The ring ``R[0..30]`` (``R[0]`` the oldest sample) becomes two
+halves, ``R[0..15]`` and ``R[16..30]``. In cycles 0 to 15 of a sample slot
+only the first half rotates, in cycles 16 to 30 only the second, and the
+fetch reads the head of the rotating half through a 2:1 select. Cycle 31
+still reads ``hist_in``. In cycle 31 of a sample slot both halves shift
+once, the first half's tail taking the second half's head and the second
+half's tail taking ``hist_in``. The clearing shifts zeros through both in
+every cycle, as it does today. The samples fetched in a sample slot are
+exactly today's. Each ring flop is then clocked in 17 (or 16) of 32
+cycles, which saves about 19 mW of register power and about 4 mW of the
+tree below the two gates. The fetch path gains the 2:1 select ahead of
+``sample_fetch``, which had more than 4 ns to spare at ss after the clock
+tree of run 26 (release 1.1's RTL built natively). Each gate's enable is
+an AND-OR of registers, and the gates are forced on in scan shift. Area:
+26 two-input selects for the fetch, 26 for the first half's tail and one
+more gate a lane, about 5,000 um2 over the lanes. A mutant in a window
+decode or a tail select fetches a wrong sample in a sample slot, which the
+bench's cleaned output shows. So does one that keeps a half clocked,
+since the half then turns 31 times before the shift, not 16 or 15. A
+mutant in the clearing terms shows only after a core reset that follows
+traffic and precedes non-zero coefficients, which the lane unit bench runs
+and the top-level bench does not (design review finding DR-27).
 
 **M3.** The interpolator works 4 cycles a sample, but its multiplier and
-sum registers take a new value in every cycle. Gating them by the valid
-strobes that already follow the pipeline saves about two thirds of their
-2.8 mW. It is taken only if each stage needs no more than its enable.
+sum registers take a new value in every cycle. It has no valid strobe
+along its pipeline to gate by, so gating needs new enable registers. It
+saves at most about two thirds of the stages' 2.4 mW and is taken only if
+the enables stay small.
 
 **W1.** The engines' accumulators change in every cycle, so a gate alone
 saves nothing. Split into four sub-rings like M2, each accumulator would
@@ -1000,7 +1009,8 @@ stay as in release 1.0, and the figure is measured again on release 2.0.
 
 Spare cells have every input tied and draw leakage only. The reset trees
 switch only at a reset. The power figure reads the whole workload run,
-the reset and the clearing after it included (about 1.5% of the run).
+66,065 cycles, of which the reset and the clearing after it take about
+270 (0.4%) and the sustained stream 65,536.
 
 Floorplan
 ---------
