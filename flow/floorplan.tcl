@@ -223,7 +223,9 @@ foreach lane [lsort -integer [dict keys $banks]] {
 # Canceller region at the east edge
 # The adder tree, queue and output stage are held in a compact block at the east edge, sized from their
 # synthesized area, beside the composite and cleaned stream pins. The first relay stage of each partial sum
-# stays free, so that it settles midway along the row.
+# stays free, so that it settles midway along the row. The power monitor joins the block, since it squares the
+# canceller's composite and cleaned registers: its operands stay short, and only its two registered sums cross
+# the middle band to the register file. Left free, run 26 strung it 1.5 mm along the band.
 set canceller_prefix ""
 foreach inst [$block getInsts] {
   if {[regexp {^(u_canceller[./])} [$inst getName] -> canceller_prefix]} break
@@ -233,7 +235,7 @@ set canceller_cells {}
 set canceller_area 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string first $canceller_prefix $name] != 0 || [string match *relay* $name]} continue
+  if {([string first $canceller_prefix $name] != 0 && ![regexp {^u_power[./]} $name]) || [string match *relay* $name]} continue
   lappend canceller_cells $inst
   set master [$inst getMaster]
   set canceller_area [expr {$canceller_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
