@@ -28,4 +28,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 23_release_1_1,2026-12-25,4f0e52a,final GDS (release 1.1 run),0.30,0.00,0.11,8274,0,3744291,56
 24_release_1_1,2026-12-25,7356445,final GDS (release 1.1 run),0.30,0.00,0.11,8628,0,3744291,56
 25_release_1_1,2026-12-25,b7914f4,final GDS (release 1.1 run),0.29,0.00,0.11,10254,0,3743662,56
+26_native_monitor,2026-12-25,bdd3e5b,final GDS,0.23,0.00,0.10,5658,0,3731109,55.43
+27_sram_clock_gates,2026-12-25,f32ebb9,final GDS,0.23,0.00,0.10,5169,0,3720092,55.26
+28_history_sub_rings,2026-12-25,fadadbe,final GDS,0.24,0.00,0.09,5423,0,3748519,55.69
 29_reset_trees_and_spares,2026-12-25,d631223,clock tree,0.21,0.00,0.09,,,3718618,56
