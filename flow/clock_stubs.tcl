@@ -118,12 +118,24 @@ proc repair_clock_stubs {block branches reach rounds} {
     puts "clock stubs: [dict size $clocks] clock nets first, then [dict size $signals] signal nets, at [llength $windows] tracks"
 
     # Route the clock nets with the signal nets cut from their pins
+    # A pin of a dont_touch cell or net can't be cut, so the reset trees and the spare cells lose the mark
+    # until their nets are joined again.
     set cut {}
+    set held {}
     global_route -start_incremental
     dict for {name net} $clocks { odb::dbWire_destroy [$net getWire] }
     dict for {name net} $signals {
       odb::dbWire_destroy [$net getWire]
+      if {[$net isDoNotTouch]} {
+        lappend held $net
+        $net setDoNotTouch 0
+      }
       foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} {
+          lappend held $inst
+          $inst setDoNotTouch 0
+        }
         lappend cut [list $iterm $net]
         $iterm disconnect
       }
@@ -137,6 +149,7 @@ proc repair_clock_stubs {block branches reach rounds} {
       lassign $pair iterm net
       $iterm connect $net
     }
+    foreach object [lsort -unique $held] { $object setDoNotTouch 1 }
     global_route -end_incremental
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
   }
