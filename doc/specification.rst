@@ -288,6 +288,15 @@ next slot.
 The history moves one place per taken sample: lane ``L``'s oldest sample
 becomes lane ``L + 1``'s newest.
 
+The history flops of a lane are held as two halves of 16 and 15 samples,
+oldest first, each behind its own clock gate. In cycles 0 to 15 of a slot
+that takes a sample only the first half rotates, in cycles 16 to 30 only
+the second, and the head of the rotating half gives the sample of the tap
+fetched in that cycle. Tap 0 in cycle 31 is the new sample. In cycle 31
+both halves also shift once as one line, and the new sample enters the
+second half. A slot that takes no sample leaves them as they are, so a
+history flop is clocked in at most 17 cycles of a slot.
+
 Coefficient bank
 ~~~~~~~~~~~~~~~~
 
@@ -815,6 +824,13 @@ enable is ``scan_en``. There are eight scan chains of near-equal length,
 stitched by location after global placement, through ``scan_in[7:0]`` and
 ``scan_out[7:0]``.
 
+The clock of each SRAM port has a gate of its own, with the same test
+enable. It runs in the cycle of an access, in the cycle after it and while
+the core reset is asserted. The kit's macros keep the word line of a
+selected edge open for as long as their clock stays low, so the edge after
+an access registers the deselect, and the edges during a reset deselect
+every port from its power-up state before the banks are cleared.
+
 Power plan
 ----------
 
@@ -907,8 +923,8 @@ Measures
      - about 23 mW
      - yes
    * - M3. Gate the interpolator's pipeline registers
-     - about 1.5 mW
-     - if it stays small
+     - about 1.7 mW
+     - yes
    * - W1. Split the engines' accumulator rings in the same way
      - about 15 mW
      - no, held in reserve
@@ -976,11 +992,14 @@ mutant in the clearing terms shows only after a core reset that follows
 traffic and precedes non-zero coefficients, which the lane unit bench runs
 and the top-level bench does not (design review finding DR-27).
 
-**M3.** The interpolator works 4 cycles a sample, but its multiplier and
-sum registers take a new value in every cycle. It has no valid strobe
-along its pipeline to gate by, so gating needs new enable registers. It
-saves at most about two thirds of the stages' 2.4 mW and is taken only if
-the enables stay small.
+**M3.** The interpolator works 4 cycles a sample, but its start value
+and its ten Farrow stages took a new value in every cycle. It has no
+valid strobe along its pipeline, so one new register opens a shared gate
+for the Farrow stages in cycles 8 to 17 of a taken sample, exactly their
+depth before the result is taken in cycle 18, and the start value is
+clocked only in cycle 0 of a taken sample. About 630 flops are then
+clocked in 10 cycles of 32 (40 of them in 1), for about 1.7 mW, with two
+gates and one flop more.
 
 **W1.** The engines' accumulators change in every cycle, so a gate alone
 saves nothing. Split into four sub-rings like M2, each accumulator would
