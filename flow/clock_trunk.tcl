@@ -376,7 +376,8 @@ foreach net [concat [dict values $trunk_taps] $trunk_register_nets $trunk_gated_
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_slew -apply_ndr none \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -buf_list $cts_buffers -clk_nets [get_nets $trunk_tree_nets] {*}$cts_tool_options
+  -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer -clk_nets [get_nets $trunk_tree_nets] \
+  {*}$cts_tool_options
 
 # Balance both trees
 # Every path between the two clocks is timed, so each tree is balanced to the later of the two.

@@ -96,6 +96,9 @@ set cts_max_slew 0.25
 set cts_cluster_size 64
 set cts_cluster_diameter 150
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Drive each cluster of registers with a clkbuf_8: the tree builder's clkbuf_16 leaves drove about 15
+# registers each, and the smaller leaves took 10,800 um2 and 2.5 mW off trial c1 at the same skew limit.
+set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
 set clock_balance_step 0.3
 set clock_balance_limit 12
