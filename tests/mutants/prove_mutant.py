@@ -147,11 +147,20 @@ def gates_to_enables(path_in, path_out):
         cell["port_directions"]["EN"] = "input"
         registers += 1
 
-    # Refuse a gated clock that reaches anything but a register
+    # Compare an everted SRAM's gated clock pin as its gate's enable
+    # The macro takes its inputs only at an edge that its gate lets through, so two designs whose enables
+    # agree in every cycle clock it alike. Any other reader of a gated clock is refused.
+    compared = 0
     for name, cell in cells.items():
         for pin, bits in cell.get("connections", {}).items():
-            if cell["port_directions"].get(pin) == "input" and any(bit in enables for bit in bits):
+            if cell["port_directions"].get(pin) != "input" or not any(bit in enables for bit in bits):
+                continue
+            if cell["type"] not in ("$eq", "$ne", "$eqx", "$nex"):
                 sys.exit(f"prove_mutant: gated clock read by {name} pin {pin}")
+            cell["connections"][pin] = [enables[bit][1] if bit in enables else bit for bit in bits]
+            compared += 1
+    if compared:
+        print(f"prove_mutant: {compared} comparisons of gated SRAM clock pins read as their enables", flush=True)
     path_out.write_text(json.dumps(design))
     return len(enables), registers
 
