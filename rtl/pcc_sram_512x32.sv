@@ -25,7 +25,6 @@ module pcc_sram_512x32 (
   logic clk1;
 
   // Mark the cycle after an access
-  // No reset, so that a core reset still lets the deselect edge through.
   always_ff @(posedge clk) begin
     selected0 <= !csb0;
     selected1 <= !csb1;
