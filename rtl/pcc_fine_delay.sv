@@ -37,7 +37,6 @@ module pcc_fine_delay (
   // Slot cycles of the steps after the take
   localparam logic [4:0] CycleClamp = 5'd1;
   localparam logic [4:0] CycleLimit = 5'd2;
-  localparam logic [4:0] CycleFarrow = 5'd8;
   localparam logic [4:0] CycleResult = 5'd18;
 
   // Limit after reset, L(-1) = -506 modulo 1024
@@ -67,7 +66,6 @@ module pcc_fine_delay (
   logic [30:0] start_value;
   logic [9:0]  span;
   logic [8:0]  imax;
-  logic        start_clk;
   logic        over_limit;
   logic        delay_clk;
 
@@ -116,8 +114,6 @@ module pcc_fine_delay (
 
   logic signed [5:0] f_low;
   logic signed [5:0] f_high;
-  logic        farrow_run;
-  logic        farrow_clk;
 
   // Accept the reference
   assign accept = s_axis_ref_tvalid && s_axis_ref_tready;
@@ -220,15 +216,7 @@ module pcc_fine_delay (
                              : $signed({1'b0, delay_now}) + 32'(signed'(rate));
   assign span = take_idx - limit;
 
-  // Form the start value in cycle 0 of a taken sample, for the clamp in CycleClamp
-  pcc_clock_gate u_start_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clk   (start_clk)
-  );
-
-  always_ff @(posedge start_clk) begin
+  always_ff @(posedge clk) begin
     start_value <= start_sum[31] ? 31'd0 : start_sum[30:0];
     imax <= span > 10'd442 ? 9'd440 : 9'(span - 10'd2);
   end
@@ -375,29 +363,12 @@ module pcc_fine_delay (
   end
 
   // Run the Farrow pipeline
-  // The stages need no reset: the taps and the fraction hold still from the last
-  // capture to the result, which is taken only in CycleResult. The ten stages are
-  // clocked together in the ten cycles before CycleResult, which is exactly their
-  // depth, so every stage holds its final value when the result is taken.
+  // The stages load every cycle and need no reset: the taps and the fraction hold
+  // still from the last capture to the result, which is taken only in CycleResult.
   assign f_low = $signed({1'b0, delay_now[16:12]});
   assign f_high = $signed({1'b0, delay_now[21:17]});
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      farrow_run <= 1'b0;
-    end else begin
-      farrow_run <= taking && slot_cycle >= CycleFarrow - 5'd1 && slot_cycle < CycleResult - 5'd1;
-    end
-  end
-
-  pcc_clock_gate u_farrow_gate (
-    .clk         (clk),
-    .enable      (farrow_run),
-    .test_enable (scan_en),
-    .gated_clk   (farrow_clk)
-  );
-
-  always_ff @(posedge farrow_clk) begin
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       // Form the polynomial coefficients
       k1[c] <= 14'(p2[c]) - 14'(p0[c]);
