@@ -924,7 +924,7 @@ Measures
      - yes
    * - M3. Gate the interpolator's pipeline registers
      - about 1.7 mW
-     - yes
+     - built and measured, then left out
    * - W1. Split the engines' accumulator rings in the same way
      - about 15 mW
      - no, held in reserve
@@ -999,7 +999,12 @@ for the Farrow stages in cycles 8 to 17 of a taken sample, exactly their
 depth before the result is taken in cycle 18, and the start value is
 clocked only in cycle 0 of a taken sample. About 630 flops are then
 clocked in 10 cycles of 32 (40 of them in 1), for about 1.7 mW, with two
-gates and one flop more.
+gates and one flop more. It was built (commit ``8a5c50c``) and laid out in
+trial c2, whose layout came out at 55.70% utilization, over the band,
+while trial c1b without it stood at 55.43%. The layout's cell area moves
+by up to 18,000 um2 between builds of nearly equal netlists, so M3's own
+area does not explain the difference. Its saving is not needed against
+the target, so release 2.0 leaves it out (commit ``0be46f0``).
 
 **W1.** The engines' accumulators change in every cycle, so a gate alone
 saves nothing. Split into four sub-rings like M2, each accumulator would
