@@ -32,3 +32,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 27_sram_clock_gates,2026-12-25,f32ebb9,final GDS,0.23,0.00,0.10,5169,0,3720092,55.26
 28_history_sub_rings,2026-12-25,fadadbe,final GDS,0.24,0.00,0.09,5423,0,3748519,55.69
 29_reset_trees_and_spares,2026-12-25,d631223,clock tree,0.21,0.00,0.09,,,3718618,56
+30_release_candidates,2026-12-26,d31141a,final GDS (c1),0.26,0.00,0.08,8389,0,3742012,55.59
+31_release_candidates,2026-12-26,d31141a+,final GDS (c1b),0.22,0.00,0.10,6452,0,3731174,55.43
+32_release_candidates,2026-12-26,67585fd,final GDS (c2),0.17,0.00,0.10,9280,0,3749097,55.70
+33_release_candidates,2026-12-26,0be46f0,final GDS (c3),0.22,0.00,0.10,6452,0,3731174,55.43
