@@ -212,15 +212,14 @@ accept of reference ``m`` and the offer of composite ``m``.
 The runs ``unwritten`` and ``zeroing`` show their findings only on a
 netlist that starts from random SRAM contents.
 
-Release 1.1 testbench
----------------------
+Block power monitor
+-------------------
 
-Release 1.1 adds the block power monitor (*Shamal-PCC specification*,
-section Block power monitor). Its testbench is release 1.0's with
-``eco/tb.patch`` applied, and ``make eco-rtl`` writes it with the patched
-RTL to ``build/eco1/``. ``eco/design.json`` describes both for the
-sign-off command. Each case folder holds the model's block sums in
-``power.mem``.
+Release 1.1 added the block power monitor (*Shamal-PCC specification*,
+section Block power monitor), and release 2.0 carries it in the RTL. The
+testbench in ``tb/`` is release 1.1's, which is locked for release 2.0,
+and ``design.json`` lists release 1.1's twelve runs. Each case folder
+holds the model's block sums in ``power.mem``.
 
 In every run, about 8 cycles after the last cleaned sample of each block
 is offered, the testbench reads ``COMP_POWER`` and then ``CLEAN_POWER``.
@@ -267,7 +266,7 @@ specification's 0.1 dB. In the release 1.1 records (runs 23 and 25) the pairs ga
 39.150 dB against the testbench's 39.143 dB, with the residual echo
 46.86 dB below the echo.
 
-``python3 tests/bench/run_power.py`` builds the patched testbench and
+``python3 tests/bench/run_power.py`` builds the testbench and
 runs ``power`` and ``depth``, then each bad input of
 ``tests/cases/power_bad/`` (a wrong expected sum, tag or landing cycle),
 each of which must fail with its own message, and ``depth_mu0``. With
@@ -275,9 +274,10 @@ each of which must fail with its own message, and ``depth_mu0``. With
 ``tests/cases/power_faults/`` (a block landing a cycle late, no held
 pair, a held pair kept through a core reset or cleared by an AXI reset,
 a sum carried into the next block), which its run must catch. Each build
-takes about 10 minutes, so the script runs in ``make eco-power`` and in
-the release 1.1 run (without the faults), not in CI. On the final patch
-all five faults were caught, each by its run (run 23's record).
+takes about 10 minutes, so the script runs in ``make power-monitor``,
+which ``make signoff`` calls (without the faults), not in CI. On release
+1.1's patch all five faults were caught, each by its run (run 23's
+record).
 
 Not tested: an AXI4-Lite reset that cuts a ``COMP_POWER`` read in flight,
 and the reset sweep of the ``resets`` run with the new registers.
@@ -299,8 +299,11 @@ cells and SRAMs that they need are modelled in ``tests/unit/models/``.
      - FIR lane
      - clearing and read-back of the bank, sums over several sets, set
        changes at block starts, update sweeps with page swaps and register
-       traffic, a sample in every slot, a core reset in mid-run, and a
-       delta sent one cycle late, which must fail
+       traffic, a sample in every slot, a core reset in mid-run after
+       traffic with non-zero coefficients loaded after the clearing, each
+       fetch of the history's halves against a plain shift register, a
+       delta sent one cycle late and a fetch from the wrong half, each of
+       which must fail
    * - ``canceller_tb.sv``
      - canceller
      - composites that follow their estimates and composites always
@@ -330,7 +333,9 @@ cells and SRAMs that they need are modelled in ``tests/unit/models/``.
 ``python3 tests/unit/run_unit.py`` builds the lane and canceller benches
 with Verilator, runs them, and runs each once more with its planted fault
 to show that the bench catches it. The other four benches are not yet
-listed in it.
+listed in it. The fine delay's bench, run by hand on release 1.1's RTL,
+matches all 2,990 samples but fails seeds 2, 3 and 5 with a clamp count
+one too high at the end of the run, which is open.
 
 Model tests
 -----------
@@ -371,15 +376,21 @@ Flow checks
 Mutants and proofs
 ------------------
 
-The sign-off command's mutant check catches 29 of 30 mutants over all
-modules and 19 of 20 in control logic (run record *Mutant closure*). Its
-two survivors, 7 (the canceller's spacing counter without reset) and 105
-(engine 1's read pointer moved on the inverted condition), change no
+On release 2.0's RTL the sign-off command's mutant check passes its bars
+with three survivors: 7 (the canceller's spacing counter without reset),
+106 (engine 1's read pointer moved on the inverted condition, release
+1.0's 105 under a new number) and 32 (lane 3's swap-pending bit of set 3
+inverted). Mutant 32 is a real difference that no run of the locked
+testbench reaches, since no run swaps set 3's pages in lane 3 after such
+a flip. It is listed as a weakness, not answered with a test, because the
+testbench is locked for this release. Mutants 7 and 106 change no
 output of the units that hold them. ``python3 tests/mutants/prove_mutant.py``
 shows this by comparing a copy of the RTL with each mutant's patch from
 ``tests/cases/mutants/`` against the RTL, in an environment of the
 reset synchroniser, the reset copies and the sequencer, for every input
-from an all-zero start. Mutant 105 is proved in the ``func`` mode, with
+from an all-zero start. An SRAM that the environment leaves out has its
+gated clock pins compared as their gates' enables. Mutant 106 is proved
+in the ``func`` mode, with
 ``scan_mode`` and ``scan_en`` at 0. Two further cases must be found to
 differ, and the script fails unless every case ends as it expects. The
 ``resets`` run catches mutant 13 (lane 5's reset copy without its clear)
