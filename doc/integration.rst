@@ -16,7 +16,8 @@ of its table or in its sentence. The run records and the run table are in ``runs
 figures come from release 1.0, the release run (run 21), whose whole
 sign-off run ended in SIGNOFF PASS. Its layout equals run 20's but for one
 blockage shape at the die's east edge, and the README gives the block's
-status. What release 1.1 changes is in `Release 1.1`_.
+status. What release 1.1 changed is in `Release 1.1`_, and what release
+2.0 changes in `Release 2.0`_.
 
 Outline
 -------
@@ -779,3 +780,90 @@ of run 25. Re-time the chip's AXI4-Lite and scan paths against the
 release 1.1 views. The core clock's insertion delay at ss is 3.860 ns
 (release 1.0: 3.722 ns) and its skew 0.564 ns, within the
 specification's 0.6 ns.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer layout of the block with the power
+monitor in its RTL, the power measures of the specification's section
+Power plan, planned reset trees and spare cells. The outline, the pins
+and their order are release 1.1's. The registers, ``ID`` 0x5043_0802
+included, are release 1.1's, and so is every port's function.
+
+Power
+~~~~~
+
+Each SRAM port's clock now stops in the cycles in which the port has no
+access, and each lane's history is clocked in two halves. The workload's
+power is in the release record, with each measure's saving measured on a
+layout (runs 26 to 31). The SRAM currents that the static IR figure
+assumes, 4 mA for each 256x32 macro and 5 mA for each 512x32 macro, are
+unchanged, so the IR figures above still hold as a bound.
+
+Resets
+~~~~~~
+
+Each unit's reset copy now stands among its loads, and drives them
+through a buffer tree that the layout flow builds from their places
+(specification, section Reset distribution). Release 1.0's path from the
+register file's synchroniser to its registers ran through about thirty
+buffers with 1.7 ns of recovery slack. In run 33, on the flow's
+extraction, the worst recovery slack of a reset copy is 5.360 ns
+(``u_regs_reset``, 5 buffers) at ss and the worst removal slack
+0.162 ns at ff. The reset ports' own budgets are unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 72 groups of spare cells for later changes in metal
+alone, 1,008 cells in all. ``runs/spare_cells.txt`` lists each cell's
+name, kind and place in run 33's layout, and ``runs/layout_spares.png``
+shows them with the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - In each group
+     - Name
+   * - ``inv_2``
+     - 2
+     - ``spare_G_inverter_a``, ``spare_G_inverter_b``
+   * - ``nand2_1``
+     - 2
+     - ``spare_G_nand_a``, ``spare_G_nand_b``
+   * - ``nor2_1``
+     - 2
+     - ``spare_G_nor_a``, ``spare_G_nor_b``
+   * - ``mux2_1``
+     - 1
+     - ``spare_G_mux``
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - ``spare_G_and_or``, ``spare_G_or_and``
+   * - ``a22oi_1``, ``o22ai_1``
+     - 1 each
+     - ``spare_G_and_or_pair``, ``spare_G_or_and_pair``
+   * - ``sdfxtp_1``, ``sdfrtp_1``
+     - 1 each
+     - ``spare_G_flop``, ``spare_G_reset_flop``
+   * - ``conb_1``
+     - 1
+     - ``spare_G_tie``
+
+``G`` is the group number, 0 to 71. The groups stand on a 234 um grid
+over the core, clear of the SRAMs, with twice the density within 320 um
+of the canceller at the east edge and of the register file in the
+south-west corner, where release 1.1's change landed. Every input of a
+group, clock and reset included, is tied to its ``conb_1``'s low output,
+and every output is open. A metal change that uses a spare disconnects its
+inputs from the tie net. ``make check-spares`` then fails on that cell
+until the list of used spares is kept in the flow's settings.
+
+Power monitor
+~~~~~~~~~~~~~
+
+The monitor stands in the canceller's region at the middle of the east
+edge, beside the registers that it squares. Its two registered sums cross
+the middle band to the register file in the south-west corner.
+

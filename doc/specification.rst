@@ -1394,6 +1394,19 @@ in the table below with that reason.
    * - Commit
      - Change
      - Reason
-   * - none
-     -
-     -
+   * - ``bdd3e5b``
+     - release 1.1's RTL patch folded in: the block power monitor
+     - release 2.0 builds the monitor natively (section Block power
+       monitor)
+   * - ``121d280``, ``c4c3b39``
+     - each SRAM port's clock through its own gate, open around each
+       access and during a reset (M1)
+     - release 2.0's power target (section Power plan)
+   * - ``fadadbe``, ``f2757b3``
+     - the lanes' history ring in gated parts, four sub-rings and then two
+       halves (M2)
+     - release 2.0's power target, and the utilization band (design
+       review finding DR-26)
+   * - ``8a5c50c``, ``0be46f0``
+     - the interpolator's Farrow stages gated (M3), then taken out again
+     - built for the power target, left out after trial c2 (run 32)
