@@ -1,19 +1,19 @@
 name,figure,value
 shamal_pcc,bench_cycles_per_sample,32
 shamal_pcc,bench_latency_cycles,2
-shamal_pcc,cell_area_um2,1.27881e+06
+shamal_pcc,cell_area_um2,1.28377e+06
 shamal_pcc,core_area_um2,6.60849e+06
 shamal_pcc,die_area_um2,6.74593e+06
-shamal_pcc,excepted_endpoints,2152
+shamal_pcc,excepted_endpoints,2446
 shamal_pcc,exceptions,6
-shamal_pcc,hold_slack_ns,0.130756
+shamal_pcc,hold_slack_ns,0.095233
 shamal_pcc,max_delays_ns,49.433
 shamal_pcc,period_ns,9.433
-shamal_pcc,power_mw,363.071
-shamal_pcc,setup_slack_ns,0.384492
-shamal_pcc,synth_cells,81183
-shamal_pcc,timed_endpoints,103218
-shamal_pcc,wire_length_um,7.77673e+06
+shamal_pcc,power_mw,307.591
+shamal_pcc,setup_slack_ns,0.197215
+shamal_pcc,synth_cells,82404
+shamal_pcc,timed_endpoints,104513
+shamal_pcc,wire_length_um,8.27786e+06
 shamal_pcc_eco1,bench_cycles_per_sample,32
 shamal_pcc_eco1,bench_latency_cycles,2
 shamal_pcc_eco1,cell_area_um2,1.29625e+06
