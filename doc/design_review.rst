@@ -270,7 +270,9 @@ Bench runs are named by their ``+test=`` argument (see
        operand register's gate 0.15 ns before the release registers' mean
        and the running sums' gates 0.15 ns after it, within the skew
        limit (ECO rounds 13 to 16 in run 23's record, 17 to 20 in run
-       25's).
+       25's). Release 2.0 synthesizes and places the monitor with the
+       rest of the block and closes without these offsets (runs 26 and
+       34).
      - bench runs ``power`` (reads against the block end) and ``depth``
        on the patched RTL, the ECO flow's timing, the sign-off slack check
        and ``checks/clock_report.py`` on the ECO layout (release 1.1
