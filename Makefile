@@ -45,7 +45,7 @@ $(STAMPS)/equiv-routed: $(STAGES)/6_final.def FORCE
 	@$(STAMP) $@ $(STAGES)/6_final.v $(STAGES)/synth/synth.v tools/equiv_routed.yaml.in tools/equiv_drop_ports.py
 
 $(STAMPS)/floorplan: $(STAGES)/synth/synth.v FORCE
-	@$(STAMP) $@ $(STAGES)/synth/synth.v $(PLATFORM)/rules.json $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/macro_power.tcl $(SDC_ALL)
+	@$(STAMP) $@ $(STAGES)/synth/synth.v $(PLATFORM)/rules.json $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins_release_1_1.tcl flow/scan_swap.tcl flow/pdn.tcl flow/macro_power.tcl $(SDC_ALL)
 
 $(STAMPS)/place: $(STAGES)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(STAGES)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/reset_trees.tcl flow/reset_slew.tcl \

@@ -257,19 +257,28 @@ puts [format "floorplan: region canceller %.1f %.1f %.1f %.1f with %d cells of %
   $core_x1 [expr {$canceller_y0 + $canceller_height}] [llength $canceller_cells] $canceller_area]
 
 # Pins
-# Clock ports stand at the middle of the south edge, so that each tree starts near the centre of the core.
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
-place_pin -pin_name core_clk -layer met2 -location [list [expr {$core_mid - 4.6}] 0] -force_to_die_boundary
-place_pin -pin_name axil_clk -layer met2 -location [list [expr {$core_mid + 4.6}] 0] -force_to_die_boundary
-set band_pins [format "%.1f-%.1f" [expr {$band_y0 + 20}] [expr {$middle_y - 10}]]
-set_io_pin_constraint -pin_names [get_ports {s_axis_ref_*}] -region left:$band_pins
-set east_pins [format "%.1f-%.1f" [expr {$band_y0 + 100}] [expr {$band_y1 - 100}]]
-set_io_pin_constraint -pin_names [get_ports {s_axis_comp_* m_axis_clean_*}] -region right:$east_pins
-set axil_end [expr {$core_x0 + $west_column + $lane_width}]
-set_io_pin_constraint -pin_names [get_ports {s_axil_* irq scan_*}] -region bottom:[format "%.1f-%.1f" [expr {$core_x0 + 10}] $axil_end]
-set_io_pin_constraint -pin_names [get_ports {core_rst_n axil_rst_n}] -region bottom:[format "%.1f-%.1f" [expr {$core_mid - 60}] [expr {$core_mid + 60}]]
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+# The pins and their order are release 1.1's, so that the chip's wiring and the abstract stay as they are.
+# Each pin stands where release 1.1's abstract has it (flow/pins_release_1_1.tcl, written from that abstract).
+# The pin placer would move them with every change of the netlist.
+source flow/pins_release_1_1.tcl
+foreach {name layer x y width height} $pin_table {
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+
+# Check each pin against the table
+set pin_faults 0
+foreach {name layer x y width height} $pin_table {
+  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[[$box getTechLayer] getName] ne $layer || abs($centre_x - $x) > 0.001 || abs($centre_y - $y) > 0.001} {
+    puts "floorplan: pin $name at ($centre_x, $centre_y) on [[$box getTechLayer] getName], table ($x, $y) on $layer"
+    incr pin_faults
+  }
+}
+if {$pin_faults} { error "floorplan: $pin_faults pins off release 1.1's places" }
+puts "floorplan: [expr {[llength $pin_table] / 6}] pins at release 1.1's places"
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
