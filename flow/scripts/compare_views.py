@@ -48,19 +48,30 @@ def lef_parts(path):
     return size, pins, obstructions
 
 
+def shape_lines(lines):
+    return [line for line in lines if not line.startswith("ANTENNA")]
+
+
 def compare_lef(old_path, new_path):
     old_size, old_pins, old_obs = lef_parts(old_path)
     new_size, new_pins, new_obs = lef_parts(new_path)
     faults = []
     if old_size != new_size:
         faults.append(f"size: {old_size} against {new_size}")
+    # A pin's antenna areas follow the cells behind it in each layout, so they are listed, not held
+    antenna = []
     for name in sorted(set(old_pins) | set(new_pins)):
         if name not in new_pins:
             faults.append(f"pin {name} is missing")
         elif name not in old_pins:
             faults.append(f"pin {name} is new")
-        elif old_pins[name] != new_pins[name]:
+        elif shape_lines(old_pins[name]) != shape_lines(new_pins[name]):
             faults.append(f"pin {name} differs")
+        elif old_pins[name] != new_pins[name]:
+            antenna.append(name)
+    if antenna:
+        print(f"compare_views: antenna areas differ on {len(antenna)} pins, shapes equal: {', '.join(antenna[:8])}"
+              f"{' and more' if len(antenna) > 8 else ''}", flush=True)
     if sorted(old_obs) != sorted(new_obs):
         faults.append(f"obstructions differ ({len(old_obs)} lines against {len(new_obs)})")
     print(f"compare_views: abstract {len(new_pins)} pins, {len(new_obs)} obstruction lines, "

@@ -80,3 +80,17 @@ def test_missing_view_fails(tmp_path):
     status, output = run(CASE, views)
     assert status == 1
     assert "no block_ss.lib" in output
+
+
+def test_antenna_area_is_listed(tmp_path):
+    reference = copy_case(tmp_path)
+    views = tmp_path / "views_new"
+    shutil.copytree(reference, views)
+    lef = (reference / "block.lef").read_text()
+    pin = lef.index("PIN ", lef.index("MACRO"))
+    line_end = lef.index("\n", pin)
+    (reference / "block.lef").write_text(lef[:line_end + 1] + "    ANTENNAGATEAREA 0.4950 ;\n" + lef[line_end + 1:])
+    (views / "block.lef").write_text(lef[:line_end + 1] + "    ANTENNAGATEAREA 0.9900 ;\n" + lef[line_end + 1:])
+    status, output = run(reference, views)
+    assert status == 0, output
+    assert "antenna areas differ on 1 pins" in output
