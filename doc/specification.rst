@@ -1174,6 +1174,14 @@ region, and the
 reset pins within 60 um of the middle of the south edge. Pins on the west
 and east edges are on met3, and pins on the south edge on met2.
 
+From release 2.0 on every pin stands exactly where release 1.1's abstract
+has it. ``flow/pins_release_1_1.tcl`` holds each pin's layer, centre and
+size, written by ``flow/scripts/pin_table.py`` from
+``views/release_1_1/shamal_pcc.lef``, and the floorplan places the pins
+from it and checks each one. Placed by the pin placer within the ranges
+above, as in releases 1.0 and 1.1, they moved with every change of the
+netlist (run 34).
+
 Clocking
 ~~~~~~~~
 
