@@ -38,7 +38,7 @@ project's own folder with an empty build folder, and ``make signoff
 SIGNOFF_FLAGS=--release`` rebuilt every result and ran the whole sign-off
 once as the ``--release`` run, then every own check. Nothing was pulled
 into that folder, and no separate sign-off run without ``--release`` was
-made there. RESULT_36
+made there. Its results were not in when this record was written.
 
 Sign-off
 --------
@@ -217,7 +217,7 @@ clean for the block's own wiring and open over the SRAM outlines (580 of
 Views
 -----
 
-VIEWS
+The views of the released layout were not compared when this record was written.
 
 Not run or open
 ---------------
