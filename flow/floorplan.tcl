@@ -260,9 +260,19 @@ puts [format "floorplan: region canceller %.1f %.1f %.1f %.1f with %d cells of %
 # The pins and their order are release 1.1's, so that the chip's wiring and the abstract stay as they are.
 # Each pin stands where release 1.1's abstract has it (flow/pins_release_1_1.tcl, written from that abstract).
 # The pin placer would move them with every change of the netlist.
+# Each shape is drawn as the table gives it, since a pin placed by its centre lands off the manufacturing grid
+# where its height is an odd number of grid steps (run 36).
 source flow/pins_release_1_1.tcl
 foreach {name layer x y width height} $pin_table {
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  set bterm [$block findBTerm $name]
+  foreach old_pin [$bterm getBPins] { odb::dbBPin_destroy $old_pin }
+  set bpin [odb::dbBPin_create $bterm]
+  set half_width [expr {$width / 2.0}]
+  set half_height [expr {$height / 2.0}]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round(($x - $half_width) * $dbu)}] \
+    [expr {round(($y - $half_height) * $dbu)}] [expr {round(($x + $half_width) * $dbu)}] \
+    [expr {round(($y + $half_height) * $dbu)}]
+  $bpin setPlacementStatus PLACED
 }
 
 # Check each pin against the table

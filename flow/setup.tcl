@@ -43,3 +43,12 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 source flow/wire_rc.tcl
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
+
+# Repair with the scan enable's own net
+# The functional constraints hold scan_en at 0, which hides the slew of its net from repair, while sign-off
+# holds every pin to the slew limit (run 36: 35 scan enable pins of clock gates up to 1.571 ns at ss).
+proc repair_design_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
