@@ -1,4 +1,4 @@
-Runs 34 to 36: release 2.0
+Runs 34 to 37: release 2.0
 ==========================
 
 What was run
@@ -38,7 +38,34 @@ project's own folder with an empty build folder, and ``make signoff
 SIGNOFF_FLAGS=--release`` rebuilt every result and ran the whole sign-off
 once as the ``--release`` run, then every own check. Nothing was pulled
 into that folder, and no separate sign-off run without ``--release`` was
-made there. Its results were not in when this record was written.
+made there. Its sign-off failed three checks and was stopped once they
+had shown::
+
+   FAIL  antenna      0 of 1 items passed
+         net7777 on met3 at g_lane[6].u_lane.step_q[8]$_DFF_P_/D (ratio 459.47, at most 400.00)
+   FAIL  electrical   17 of 19 items passed
+         slew/func/ss_100C_1v60: 35 pins over; worst g_engine[1].u_engine.u_gate_a.u_cell_copy_4_3/SCE
+         1.571 ns (at most 1.5)
+   ERROR routing      5 of 6 items passed
+         [ERROR DRT-0416] Term axil_rst_n contains offgrid pin shape. Pin shape ( 1476760 -2 )
+         ( 1476900 488 ) is not a multiple of the manufacturing grid 5.
+
+Every other check that had ended passed (lock, design, size, structure,
+bench, equiv, crossings, placement, coverage, grid, macros, gatesim,
+parasitics, slack, corners). The pins placed by their centres fell off
+the manufacturing grid where a pin's height is an odd number of grid
+steps, so commit ``2655012`` draws each pin from the table's exact shape.
+The functional constraints hold ``scan_en`` at 0 by case analysis, which
+hides the slew of the scan enable's own net from the flow's repair, and
+with the pins back at release 1.1's places the net reached engine 1's
+clock gates too slowly; the same commit lets ``repair_design`` see that
+net in the placement, clock tree and routing stages. The antenna fault
+is on a net that the flow's own antenna repair had passed; it was not
+worked on.
+
+Run 37, the release run of commit ``2655012``: a fresh checkout beside
+the project's own folder with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release``. Its results were not in when this record was written.
 
 Sign-off
 --------
