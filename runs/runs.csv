@@ -36,3 +36,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 31_release_candidates,2026-12-26,d31141a+,final GDS (c1b),0.22,0.00,0.10,6452,0,3731174,55.43
 32_release_candidates,2026-12-26,67585fd,final GDS (c2),0.17,0.00,0.10,9280,0,3749097,55.70
 33_release_candidates,2026-12-26,0be46f0,final GDS (c3),0.22,0.00,0.10,6452,0,3731174,55.43
+34_release_2_0,2026-12-26,f30098d,whole sign-off (SIGNOFF PASS),0.22,0.00,0.10,6452,0,3731174,55.43
+35_release_2_0,2026-12-26,dae6745,release run (SIGNOFF PASS; pins moved),0.22,0.00,0.10,6452,0,3731174,55.43
+36_release_2_0,2026-12-26,175d43f,release run (stopped; antenna and electrical failed),0.06,0.00,0.07,10008,0,3740072,55.56
+37_release_2_0,2026-12-26,2655012,release run,0.21,0.00,0.09,11917,0,3738655,55.54
