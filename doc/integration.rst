@@ -786,9 +786,11 @@ Release 2.0
 
 Release 2.0 is a new base-layer layout of the block with the power
 monitor in its RTL, the power measures of the specification's section
-Power plan, planned reset trees and spare cells. The outline, the pins
-and their order are release 1.1's. The registers, ``ID`` 0x5043_0802
-included, are release 1.1's, and so is every port's function.
+Power plan, planned reset trees and spare cells. The outline is release
+1.1's, and from commit ``6468b97`` on every pin stands at release 1.1's
+place, drawn from release 1.1's committed abstract. The registers,
+``ID`` 0x5043_0802 included, are release 1.1's, and so is every port's
+function. The README gives the state of its sign-off.
 
 Power
 ~~~~~
@@ -807,18 +809,23 @@ Each unit's reset copy now stands among its loads, and drives them
 through a buffer tree that the layout flow builds from their places
 (specification, section Reset distribution). Release 1.0's path from the
 register file's synchroniser to its registers ran through about thirty
-buffers with 1.7 ns of recovery slack. In run 33, on the flow's
-extraction, the worst recovery slack of a reset copy is 5.360 ns
+buffers with 1.7 ns of recovery slack. In run 37, on the flow's
+extraction, the worst recovery slack of a reset copy is 4.332 ns
 (``u_regs_reset``, 5 buffers) at ss and the worst removal slack
-0.162 ns at ff. The reset ports' own budgets are unchanged.
+0.182 ns at ff (lane 0's copy). The reset ports' own bound of one period
+holds with 4.122 ns (``core_rst_n``) and 6.698 ns (``axil_rst_n``) to
+spare.
 
 Spare cells
 ~~~~~~~~~~~
 
 The block holds 72 groups of spare cells for later changes in metal
 alone, 1,008 cells in all. ``runs/spare_cells.txt`` lists each cell's
-name, kind and place in run 33's layout, and ``runs/layout_spares.png``
-shows them with the SRAMs.
+name, kind and place in run 37's layout, and ``runs/layout_spares.png``
+shows them with the SRAMs. Of the 72 groups, 33 stand in 200 um squares
+where global routing found no overflow, 28 where it found under 100
+tracks over and 11 where it found more, in the middle band between the
+lane rows (run 37).
 
 .. list-table::
    :header-rows: 1
@@ -851,7 +858,7 @@ shows them with the SRAMs.
      - 1
      - ``spare_G_tie``
 
-``G`` is the group number, 0 to 71. The groups stand on a 234 um grid
+``G`` is the group number, 0 to 71. The groups stand on a square grid
 over the core, clear of the SRAMs, with twice the density within 320 um
 of the canceller at the east edge and of the register file in the
 south-west corner, where release 1.1's change landed. Every input of a
