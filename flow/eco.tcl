@@ -30,8 +30,12 @@ repair_routed_antennas 3
 # The repair extracts with the slow corner's rules, routes its changes and extracts again, in rounds until
 # timing and limits hold or the rounds are spent. The limit margin covers the difference that remains
 # between the flow's extraction and sign-off's.
+# The scan enable's net is freed from its case analysis for the repair, so that its slew is repaired too
+# (run 37: two pins at 1.835 and 1.762 ns at ss; trial c7 with this repair left one, an antenna buffer at 1.771 ns).
+unset_case_analysis [get_ports scan_en]
 repair_on_extraction $routed_repair_rounds $hold_margin $routed_setup_margin $routed_limit_margin \
   [dict get $extraction_rules slow] $route_time_limit
+set_case_analysis 0 [get_ports scan_en]
 detailed_route -check_only -output_drc $results/5_3_route_check.rpt
 set violations 0
 if {[file exists $results/5_3_route_check.rpt]} {
