@@ -65,7 +65,33 @@ worked on.
 
 Run 37, the release run of commit ``2655012``: a fresh checkout beside
 the project's own folder with an empty build folder, ``make signoff
-SIGNOFF_FLAGS=--release``. Its results were not in when this record was written.
+SIGNOFF_FLAGS=--release``. The flow gave setup +0.21 ns and hold +0.09 ns
+on its extraction, 11,917 tracks of global-route overflow and no router
+violation. The sign-off run was killed by the kernel for want of memory
+after 1,472 s, when a trial of the ECO stage (c7) ran beside it, so it
+gave no verdict. The checks that had ended::
+
+   PASS  lock 3, design 14, size 2, structure 7, bench 16, coverage 3, equiv 6, placement 4,
+         crossings 4, antenna 1, gatesim 24, grid 7, mutants 2, parasitics 3, slack 45, corners 12,
+         power 4, macros 11, exceptions 3, clocks 16, constrained 19, sdc 21, ir 2
+   FAIL  electrical   17 of 19 items passed
+         slew/func/ss_100C_1v60: 2 pins over; worst load_slew16392/A 1.835 ns (at most 1.5),
+         antbuf18589/A 1.762 ns (at most 1.5)
+   not ended: rtl, routing, lvs, drc; not reached: goals, record
+
+Its power table sums to 224.43 mW, 309.03 mW with the SRAM allowance, so
+the power goal holds on the layout with release 1.1's pins too. Its own
+checks ran to the end: the rule report, clock report (core_clk skew
+0.561 ns and insertion 3.738 ns at ss, 0.330 and 2.099 ns at tt, 0.212
+and 1.400 ns at ff; axil_clk 0.372 and 3.816 ns at ss) OWN37 passed, and
+the utilization failed at 55.54%, which ``tb/pending`` lists.
+
+The routed repair, too, ran with ``scan_en`` held at 0. Run on run 37's
+routed database with the scan enable freed for that repair (trial c7,
+commit ``43f0ae4``), the sign-off electrical check left one pin over the
+limit, the input of an antenna buffer at 1.771 ns. That fault and a
+whole release run of the layout with release 1.1's pins are left for the
+next session.
 
 Sign-off
 --------
@@ -91,7 +117,7 @@ counted.
 Power
 -----
 
-.. list-table:: Power by kind, release 1.1 (run 25) against release 2.0 (run 34), mW
+.. list-table:: Power by kind, release 1.1 (run 25) against run 34, mW
    :header-rows: 1
 
    * - Kind
@@ -189,7 +215,7 @@ Every own check of run 34 passed (``make signoff`` exit status 0)::
 Timing, clocks and resets
 -------------------------
 
-.. list-table:: Release 2.0 (run 34), sign-off extraction
+.. list-table:: Run 34, sign-off extraction
    :header-rows: 1
 
    * - Corner
@@ -231,8 +257,8 @@ recovery and removal, passed at every corner.
 Layout
 ------
 
-Utilization 55.43% (1,283,766 um2 of cells, 101,052 placed cells), in the
-band. 1,008 spare cells in 72 groups, checked present, tied and
+Run 34: utilization 55.43% (1,283,766 um2 of cells, 101,052 placed
+cells), in the band. 1,008 spare cells in 72 groups, checked present, tied and
 unloaded. Global routing ended 6,452 tracks over the adjusted capacity,
 most of it where lane 6's and lane 5's logic reaches the middle band
 (run 30's record), against release 1.0's 3,961 and release 1.1's 10,254.
@@ -241,15 +267,40 @@ sign-off DRC none. The rule report: rule 1 and rule 2 clean, rule 3
 clean for the block's own wiring and open over the SRAM outlines (580 of
 835 reserved tracks, DR-18), as listed in ``tb/pending``.
 
+Run 37, with release 1.1's pins: utilization 55.54% (1,291,247 um2,
+100,843 placed cells), 11,917 tracks of global-route overflow, worst in
+the 200 um squares at x 1,200 to 1,400 um and y 400 to 800 um (lane 6's
+region and the middle band, 1,400 and 1,297 tracks). Of the 72 spare
+groups, 33 stand in squares with no overflow, 28 in squares with under
+100 tracks and 11 in squares with more. The worst recovery slack of a
+reset tree on the flow's extraction is +4.332 ns (``u_regs_reset``, 5
+buffers) and the worst removal slack +0.182 ns at ff.
+
 Views
 -----
 
-The views of the released layout were not compared when this record was written.
+``make views check-views compare-views-1.1`` ran in run 34's folder on
+its sign-off extraction. ``check_views`` passed. Against release 1.1's
+committed views the abstract's size was equal, but 199 of the 239 signal
+pins stood elsewhere and 8 more differed only in their antenna areas, and
+the obstruction lines (2,292 in each) differed where the pins had moved.
+The largest Liberty differences, all at the moved AXI4-Lite pins, were
+1.200 ns at ss (setup of ``s_axil_awaddr[9]``), 0.598 ns at tt (the same
+pin) and 0.366 ns at ff (setup of ``s_axil_wvalid``). This is what led
+to the pin table. The views of run 37's layout were not written, since
+its sign-off run gave no extraction of record.
 
 Not run or open
 ---------------
 
-The sign-off command's own mutant check leaves survivor 32, which the
-locked testbench cannot reach. M3's power was not measured. The
-utilization is inside the band by 4,600 um2, less than the spread of
-cell area between two builds of nearly equal netlists (run 32).
+* No release run of the layout with release 1.1's pins has passed. Run
+  36 failed antenna, electrical and routing, and run 37 was killed with
+  electrical failed (2 pins, 1 after trial c7) and rtl, routing, lvs and
+  drc not ended.
+* The utilization of that layout is 55.54% (run 37) against 55.5%,
+  listed with its attempts; run 34's 55.43% was inside the band.
+* Run 35 passed as a release run, but on a layout whose pins moved.
+* The sign-off command's mutant check leaves survivor 32, which the
+  locked testbench cannot reach. M3's power was not measured.
+* The cell area moves by up to 18,000 um2 between builds of nearly equal
+  netlists (run 32), more than the band's margin.
