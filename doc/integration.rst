@@ -790,7 +790,10 @@ Power plan, planned reset trees and spare cells. The outline is release
 1.1's, and from commit ``6468b97`` on every pin stands at release 1.1's
 place, drawn from release 1.1's committed abstract. The registers,
 ``ID`` 0x5043_0802 included, are release 1.1's, and so is every port's
-function. The README gives the state of its sign-off.
+function. The README gives the state of its sign-off. No hand-off views
+of release 2.0 have been written from a layout with release 1.1's pins
+yet, so integrate against release 1.1's views (``views/release_1_1/``)
+until they are; ``make compare-views-1.1`` compares them.
 
 Power
 ~~~~~
