@@ -83,7 +83,9 @@ Its power table sums to 224.43 mW, 309.03 mW with the SRAM allowance, so
 the power goal holds on the layout with release 1.1's pins too. Its own
 checks ran to the end: the rule report, clock report (core_clk skew
 0.561 ns and insertion 3.738 ns at ss, 0.330 and 2.099 ns at tt, 0.212
-and 1.400 ns at ff; axil_clk 0.372 and 3.816 ns at ss) OWN37 passed, and
+and 1.400 ns at ff; axil_clk 0.372 and 3.816 ns at ss) the scan shift, the reset X check, the spare cell check (1,008 of
+1,008), the power monitor runs (depth 39.150 against 39.143 dB, 16 bad
+inputs failing as they must) and the four mutant proofs passed, and
 the utilization failed at 55.54%, which ``tb/pending`` lists.
 
 The routed repair, too, ran with ``scan_en`` held at 0. Run on run 37's
