@@ -70,6 +70,7 @@ module pcc_tb_axil_checker #(
   int  cut_okay_age;
   int  responses_held;
   int  axil_reset_edges;
+  int  core_reset_edges;
 
   initial begin
     active_q = 1'b0;
@@ -107,6 +108,7 @@ module pcc_tb_axil_checker #(
     cut_okay_age = 0;
     responses_held = 0;
     axil_reset_edges = 0;
+    core_reset_edges = 0;
   end
 
   task automatic fail(input string message);
@@ -143,6 +145,8 @@ module pcc_tb_axil_checker #(
           else fail($sformatf("AXI reset: bvalid %b rvalid %b still set", bvalid, rvalid));
       end
       axil_reset_edges++;
+      // A core reset that is low through an AXI reset has reached the AXI domain long ago
+      core_reset_edges = core_rst_n ? 0 : 3;
       writes_open = 0;
       reads_open = 0;
       write_cut = 1'b0;
@@ -154,7 +158,13 @@ module pcc_tb_axil_checker #(
       axil_reset_edges = 0;
 
       // Check the core reset state
-      if (!core_rst_n) begin
+      // The readies change only at axil_clk edges, and the core reset reaches the AXI domain at the
+      // second edge after core_rst_n falls, so a request can still be taken at the first two edges.
+      if (!core_rst_n)
+        core_reset_edges++;
+      else
+        core_reset_edges = 0;
+      if (core_reset_edges > 2) begin
         assert (!awready && !wready && !arready)
           else fail($sformatf("core reset: awready %b wready %b arready %b, all must be 0", awready, wready, arready));
       end
@@ -193,11 +203,13 @@ module pcc_tb_axil_checker #(
 
       // Count write requests and responses
       if (awvalid && awready) begin
-        assert (core_rst_n) else fail("write request accepted while the core domain is in reset");
+        assert (core_reset_edges <= 2) else fail("write request accepted while the core domain is in reset");
         assert (writes_open == 0) else fail("second write accepted before the first one's response");
         writes_open++;
         write_requests++;
-        write_cut = 1'b0;
+        // A request taken after core_rst_n fell is cut short like one taken just before it
+        write_cut = core_reset_edges > 0;
+        write_cut_age = core_reset_edges > 0 ? core_reset_edges - 1 : 0;
         write_offered = 1'b0;
       end
       if (bvalid) begin
@@ -227,11 +239,12 @@ module pcc_tb_axil_checker #(
 
       // Count read requests and responses
       if (arvalid && arready) begin
-        assert (core_rst_n) else fail("read request accepted while the core domain is in reset");
+        assert (core_reset_edges <= 2) else fail("read request accepted while the core domain is in reset");
         assert (reads_open == 0) else fail("second read accepted before the first one's response");
         reads_open++;
         read_requests++;
-        read_cut = 1'b0;
+        read_cut = core_reset_edges > 0;
+        read_cut_age = core_reset_edges > 0 ? core_reset_edges - 1 : 0;
         read_offered = 1'b0;
       end
       if (rvalid) begin

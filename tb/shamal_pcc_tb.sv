@@ -1733,6 +1733,7 @@ module shamal_pcc_tb;
     bit          accepted_before;
     bit          offered_before;
     realtime     assert_time;
+    realtime     reach_time;
     int          step;
     int          cut_short;
     int          held;
@@ -1773,6 +1774,14 @@ module shamal_pcc_tb;
               repeat (offset) @(posedge core_clk);
               #(quarter_ns);
               assert_time = $realtime;
+              // Mark the second axil_clk edge after the fall, at which the core reset reaches the AXI domain
+              fork
+                begin
+                  @(posedge axil_clk);
+                  @(posedge axil_clk);
+                  reach_time = $realtime;
+                end
+              join_none
               reset_assert(kind);
               reset_release(kind, 8, 2);
             end
@@ -1781,11 +1790,12 @@ module shamal_pcc_tb;
           master.w_delay = 0;
           repeat (4) @(posedge axil_clk);
 
+          // A request taken up to the edge at which the core reset reaches the AXI domain counts as taken before it
           if (transfer == 0) begin
-            accepted_before = master.write_accepted && master.write_accept_time < assert_time;
+            accepted_before = master.write_accepted && master.write_accept_time <= reach_time;
             offered_before = master.write_response_seen && master.write_response_time < assert_time;
           end else begin
-            accepted_before = master.read_accepted && master.read_accept_time < assert_time;
+            accepted_before = master.read_accepted && master.read_accept_time <= reach_time;
             offered_before = master.read_response_seen && master.read_response_time < assert_time;
           end
 
@@ -1947,6 +1957,8 @@ module shamal_pcc_tb;
     bit          done;
     bit          accepted_before;
     realtime     assert_time;
+    realtime     reach_time;
+    bit          cut_seen;
     string       pattern;
     for (int lane = 0; lane < 8; lane++) begin
       word = (lane << 8) | (2 << 6) | (1 << 5) | 7;
@@ -1963,11 +1975,19 @@ module shamal_pcc_tb;
             repeat (FIRST_OFFSET + offset) @(posedge core_clk);
             #(quarter_ns);
             assert_time = $realtime;
+            // Mark the second axil_clk edge after the fall, at which the core reset reaches the AXI domain
+            fork
+              begin
+                @(posedge axil_clk);
+                @(posedge axil_clk);
+                reach_time = $realtime;
+              end
+            join_none
             reset_assert(KIND_CORE);
             reset_release(KIND_CORE, 8, 0);
           end
         join
-        accepted_before = master.read_accepted && master.read_accept_time < assert_time;
+        accepted_before = master.read_accepted && master.read_accept_time <= reach_time;
 
         // Classify the outcome and check the data that goes with it
         if (!done)
@@ -2008,8 +2028,14 @@ module shamal_pcc_tb;
       if (outcome[0][offset] < outcome[0][offset - 1])
         fail($sformatf("coefficient read outcomes go back from %0d to %0d at offset %0d", outcome[0][offset - 1],
                        outcome[0][offset], FIRST_OFFSET + offset));
-    if (outcome[0][0] != OUTCOME_AFTER || outcome[0][CUT_OFFSETS - 1] != OUTCOME_ANSWERED)
-      fail("the coefficient read sweep does not reach from an accept after the reset to an answered read");
+    // A read taken in the two axil_clk edges before the reset reaches the AXI domain is cut, so the sweep
+    // need not start with a read taken after the reset, but it must pass through a cut read
+    cut_seen = 1'b0;
+    for (int offset = 0; offset < CUT_OFFSETS; offset++)
+      if (outcome[0][offset] == OUTCOME_CUT)
+        cut_seen = 1'b1;
+    if (!cut_seen || outcome[0][CUT_OFFSETS - 1] != OUTCOME_ANSWERED)
+      fail("the coefficient read sweep does not reach from a read cut by the reset to an answered read");
   endtask
 
   // Hold an offered response through a reset with BREADY or RREADY low
