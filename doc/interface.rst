@@ -247,14 +247,16 @@ Reference
 ``s_axis_ref_tready`` is driven from a register. It is low during a core
 reset and during the bank clearing that follows it. Otherwise it is high
 while the window has room, which is the hold-off rule of the
-specification (section Reference hold-off). The reference can run ahead as
+specification (section Reference hold-off). The room that sample ``m``
+makes shows in ``s_axis_ref_tready`` from cycle 5 of the slot that takes
+``m``. The reference can run ahead as
 far as that rule allows, and a held reference loses nothing.
 
 Composite
 ~~~~~~~~~
 
 ``s_axis_comp_tready`` is driven from a register and does not depend on
-``s_axis_comp_tvalid``. It is high in a cycle only when all of these held
+``s_axis_comp_tvalid``. It is high in a cycle exactly when all of these held
 in the cycle before:
 
 * the banks are not being cleared;
@@ -314,12 +316,14 @@ request gets exactly one response, unless an AXI reset intervenes (see
      - Performed in the core domain
      - Response offered, at the earliest
    * - Register
-     - one ``core_clk`` cycle after the handshake
+     - in the ``core_clk`` cycle that begins at the ``axil_clk`` edge of
+       the handshake
      - one ``axil_clk`` cycle after the handshake
    * - Coefficient word
      - in the bank three ``core_clk`` cycles after the handshake, plus any
        wait for port 0
-     - three ``axil_clk`` cycles after the handshake, plus the same wait
+     - three ``axil_clk`` cycles after the handshake, plus the wait for
+       port 0 rounded up to whole ``axil_clk`` cycles
 
 Register map
 ------------
@@ -629,14 +633,15 @@ then starts as after power-up.
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If you offer a request from the first cycle after a reset rises (the later
-one when both are reset), the slave raises its ready at the third rising
-edge of ``axil_clk`` after the release and accepts the request at the
-fourth. The request is then served normally and gets OKAY.
+If you offer a request during a reset or from the first cycle after it
+rises (the later one when both are reset), the slave raises its ready at
+the third rising edge of ``axil_clk`` after the release and accepts the
+request at the fourth. The request is then served normally and gets OKAY.
 
 After a core reset the registers read their reset values. ``STATUS``
-reads 1 until the clearing ends, 258 ``core_clk`` cycles after
-``core_rst_n`` rises. A coefficient access waits for the end of the
+reads 1 until the clearing ends. Where R is the ``core_clk`` cycle in which
+``core_rst_n`` rises, a read performed in cycle R + 258 or earlier returns
+1 and one performed from R + 259 returns 0. A coefficient access waits for the end of the
 clearing, so a read returns zero and a write lands after the clearing and
 is kept. The streams start when the clearing ends.
 

@@ -83,7 +83,7 @@ The lane accumulator needs 30 bits for one complex product, 5 more for 32
 taps, and one guard bit. The interpolator can overshoot full scale by up to
 25% (see `Fine delay`_), so ``x_d`` carries 13 bits. With
 ``|x_d| <= 2560`` and ``|c| <= 2``, a lane sum stays below
-``2 * 32 * 2560 * 2 * 2^14 = 2^34.3``, inside 36 bits. The sum of eight
+``2 * 32 * 2560 * 2 * 2^14 = 2^32.3``, inside 36 bits. The sum of eight
 lanes needs 39 bits. The gradient term ``e * conj(x_d)`` is at most
 ``2 * 2048 * 2560`` (24 bits), and 64 of them fit in 32 bits.
 
@@ -409,8 +409,11 @@ Depth from the power registers
 Firmware reads ``COMP_POWER`` and then ``CLEAN_POWER``, and takes the pair
 only if both tags (bits 31:30) are equal and not 0. A pair with tag 0, or
 with unequal tags after a core reset between the two reads, is discarded.
-Two pairs in a row with the same tag are the same block, and a tag that
-advances by two or more shows that blocks were skipped. The power ratio of
+While fewer than three blocks end between two ``COMP_POWER`` reads, two
+pairs in a row with the same tag are the same block, and a tag that
+advances by two shows that one block was skipped. Read a pair at least
+once every two blocks (4,096 ``core_clk`` cycles at the full rate) to keep
+this. The power ratio of
 one block is
 
 .. code-block:: text
