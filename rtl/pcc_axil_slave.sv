@@ -8,7 +8,6 @@ module pcc_axil_slave (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        axil_rst_n,
   /* verilator lint_on SYNCASYNCNET */
-  input  logic        ready_rst_n,
   input  logic        link_rst_n,
   input  logic        core_down,
 
@@ -57,14 +56,17 @@ module pcc_axil_slave (
   logic read_data_clk;
 
   // Offer the readies for one cycle
-  // The ready flops are cleared at once by either reset, so no request is accepted
-  // while the core is in reset. A request is offered only when the previous one
-  // has left the register file, which keeps the hand-off a four-phase handshake.
+  // The ready flops are cleared at once only by the AXI reset. A core reset reaches this
+  // domain as core_down, a flop on this clock, which holds the readies low from the edge
+  // at which it rises, so the readies change only at clock edges and no request is
+  // accepted from the third edge after core_rst_n falls. A request is offered only when
+  // the previous one has left the register file, which keeps the hand-off a four-phase
+  // handshake.
   assign idle = !req_valid && !resp_valid && !s_axil_bvalid && !s_axil_rvalid
                 && !write_ready && !read_ready && !core_down;
 
-  always_ff @(posedge clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  always_ff @(posedge clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
     end else begin
@@ -73,12 +75,12 @@ module pcc_axil_slave (
     end
   end
 
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready = write_ready;
-  assign s_axil_arready = read_ready;
+  assign s_axil_awready = write_ready && !core_down;
+  assign s_axil_wready = write_ready && !core_down;
+  assign s_axil_arready = read_ready && !core_down;
 
-  assign write_accept = write_ready && s_axil_awvalid && s_axil_wvalid;
-  assign read_accept = read_ready && s_axil_arvalid;
+  assign write_accept = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
+  assign read_accept = s_axil_arready && s_axil_arvalid;
 
   // Capture the request
   pcc_clock_gate u_request_gate (

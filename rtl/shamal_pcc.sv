@@ -58,8 +58,6 @@ module shamal_pcc #(
   logic axil_on_core_n;
   logic regs_link_rst_n;
   logic axil_rst_sync_n;
-  logic core_on_axil_n;
-  logic ready_rst_n;
   logic axil_link_rst_n;
   logic core_up_axil_n;
   logic core_down;
@@ -176,10 +174,12 @@ module shamal_pcc #(
     .rst_out_n (core_rst_sync_n)
   );
 
-  // Synchronise both resets for the register file
-  // The register file drives the hand-off to the AXI domain, so its resets assert on
-  // core_clk edges only and the AXI side never captures a half-cleared answer.
-  pcc_reset_sync #(.SYNC_ASSERT(1'b1)) u_regs_reset (
+  // Synchronise the core reset for the register file
+  // The AXI slave takes requests up to the second axil_clk edge after core_rst_n falls, which is the
+  // fourth core_clk edge at the latest, so the register file, which serves them, enters reset only at the
+  // sixth. It drives the hand-off to the AXI domain, so its reset asserts and releases on core_clk edges
+  // only and the AXI side never captures a half-cleared answer.
+  pcc_reset_sync #(.LATE_ASSERT(1'b1)) u_regs_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .scan_mode (scan_mode),
@@ -196,21 +196,14 @@ module shamal_pcc #(
   assign regs_link_rst_n = regs_rst_n & axil_on_core_n;
 
   // Synchronise both resets for the AXI slave
+  // Only the AXI reset clears the slave's outputs at once. The core reset reaches the slave through
+  // u_core_down, at the second axil_clk edge after core_rst_n falls, and acts on axil_clk edges only.
   pcc_reset_sync #(.SYNC_ASSERT(1'b0)) u_axil_reset (
     .clk       (axil_clk),
     .rst_in_n  (axil_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (axil_rst_sync_n)
   );
-
-  pcc_reset_sync #(.SYNC_ASSERT(1'b0)) u_core_reset_axil (
-    .clk       (axil_clk),
-    .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_on_axil_n)
-  );
-
-  assign ready_rst_n = axil_rst_sync_n & core_on_axil_n;
 
   pcc_reset_sync #(.SYNC_ASSERT(1'b1)) u_axil_reset_link (
     .clk       (axil_clk),
@@ -550,7 +543,6 @@ module shamal_pcc #(
     .clk            (axil_clk),
     .scan_en        (scan_en),
     .axil_rst_n     (axil_rst_sync_n),
-    .ready_rst_n    (ready_rst_n),
     .link_rst_n     (axil_link_rst_n),
     .core_down      (core_down),
     .s_axil_awaddr  (s_axil_awaddr),
