@@ -371,7 +371,6 @@ module pcc_canceller #(
 
   // Accept rules: estimate queued, 32 cycles since the last accept, output path empty
   logic [5:0] gap;
-  logic       estimate_queued;
   logic       ready_base;
   logic       late_seen;
 
@@ -394,17 +393,26 @@ module pcc_canceller #(
   end
 
   // Flag a composite that waits for its estimate, once per sample
-  assign estimate_queued = queue_count != (POINTER + 1)'(comp_valid);
+  // A composite is late in a cycle in which it is offered and every other condition for tready holds
+  // (clearing over, spacing passed, output stage empty, no refused cleaned sample, none accepted now),
+  // while its estimate is neither queued nor entering the queue. With the output stage empty, the
+  // queue's next count is the number of estimates queued or entering.
+  logic late_base;
+  logic late_now;
+
+  assign late_base = !clearing && queue_count_next == '0 && gap >= 6'd31 && !comp_valid;
+  assign late_now = late_base && s_axis_comp_tvalid && !accept &&
+                    !(m_axis_clean_tvalid && !m_axis_clean_tready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_seen <= 1'b0;
       late_event <= 1'b0;
     end else begin
-      late_event <= s_axis_comp_tvalid && !estimate_queued && !late_seen;
+      late_event <= late_now && !late_seen;
       if (accept) begin
         late_seen <= 1'b0;
-      end else if (s_axis_comp_tvalid && !estimate_queued) begin
+      end else if (late_now) begin
         late_seen <= 1'b1;
       end
     end
