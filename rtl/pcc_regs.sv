@@ -83,6 +83,8 @@ module pcc_regs #(
   logic        lane_ok;
   logic [2:0]  lane;
   logic [3:0]  word;
+  logic        no_strobe;
+  logic        coef_start;
   logic        reg_write;
   logic        reg_read;
   logic [30:0] write_mask;
@@ -120,9 +122,13 @@ module pcc_regs #(
   // Start a request once after the AXI side has been seen idle
   // After either reset the register file waits for req_valid low, so a request
   // left over from before the reset is never performed.
+  // A write with every strobe low changes nothing: it writes no register, starts no delay step and
+  // no coefficient access, and is answered at once.
   assign start = req_valid && armed && !busy && !resp_valid;
-  assign reg_write = start && in_regs && req_write;
+  assign no_strobe = req_write && req_wstrb == 4'd0;
+  assign reg_write = start && in_regs && req_write && !no_strobe;
   assign reg_read = start && in_regs && !req_write;
+  assign coef_start = start && in_coef && !no_strobe;
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
@@ -147,7 +153,7 @@ module pcc_regs #(
     if (!link_rst_n) begin
       busy <= 1'b0;
       coef_req <= '0;
-    end else if (start && in_coef) begin
+    end else if (coef_start) begin
       busy <= 1'b1;
       coef_req <= NUM_LANES'(1) << lane;
     end else if (busy && any_ack) begin
@@ -158,7 +164,7 @@ module pcc_regs #(
 
   pcc_clock_gate u_coef_gate (
     .clk         (clk),
-    .enable      (start && in_coef),
+    .enable      (coef_start),
     .test_enable (scan_en),
     .gated_clk   (coef_clk)
   );
@@ -171,7 +177,7 @@ module pcc_regs #(
   end
 
   // Answer the request and hold the answer until the request drops
-  assign finish = (start && !in_coef) || (busy && any_ack);
+  assign finish = (start && !coef_start) || (busy && any_ack);
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
@@ -179,7 +185,7 @@ module pcc_regs #(
       resp_error <= 1'b0;
     end else if (finish) begin
       resp_valid <= 1'b1;
-      resp_error <= !busy && !in_regs;
+      resp_error <= !busy && !in_regs && !in_coef;
     end else if (!req_valid) begin
       resp_valid <= 1'b0;
     end
