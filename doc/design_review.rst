@@ -61,8 +61,10 @@ Bench runs are named by their ``+test=`` argument (see
        response with no request.
      - critical
      - Each domain gets a synchronised copy of the other's reset. Ready
-       outputs fall at once, every accepted request gets one response, and
-       the hand-off registers take synchronous resets only.
+       outputs fall at once on an AXI reset and from the third
+       ``axil_clk`` edge after a core reset falls, every accepted request
+       gets one response, and the hand-off registers take synchronous
+       resets only.
      - ``resets``, ``axi``
    * - DR-6
      - Reads of window and history entries never written since reset
@@ -119,14 +121,15 @@ Bench runs are named by their ``+test=`` argument (see
      - An asynchronous reset assertion reached the hand-off registers as
        data, so part of a hand-off could be captured.
      - major
-     - Resets that reach the hand-off registers are asserted and released
-       on the using clock.
+     - Resets that reach the hand-off registers and the ready outputs are
+       asserted and released on the using clock. The register file enters
+       a core reset only after the slave has stopped taking requests.
      - ``resets`` (each core cycle of a transfer)
    * - DR-14
      - A core-only reset withdrew a B or R response already offered.
      - major
-     - A core reset clears only the ready outputs. An offered response is
-       held until taken.
+     - A core reset holds only the ready outputs low. An offered response
+       is held until taken.
      - ``resets``
    * - DR-15
      - The coefficient banks kept power-up contents, while the model starts

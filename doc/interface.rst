@@ -286,8 +286,9 @@ cycle after the cleaned transfer, once the 32-cycle spacing has passed.
 Late composite
 ~~~~~~~~~~~~~~
 
-A composite sample is late when ``s_axis_comp_tvalid`` is high and its
-estimate is not queued. This happens when the reference arrives with less
+A composite sample is late when ``s_axis_comp_tvalid`` is high, every
+other condition for ``s_axis_comp_tready`` holds, and its estimate is
+neither queued nor entering the queue. This happens when the reference arrives with less
 than the lead above, and also when you offer composites during the bank
 clearing or before the reference has started after a core reset. The
 block then holds ``s_axis_comp_tready`` low until the estimate is queued.
@@ -329,7 +330,8 @@ Register map
 ------------
 
 All registers are 32 bits wide. Address bits 1:0 are ignored, and a write
-honours ``wstrb`` byte by byte. Reserved bits read as zero and ignore
+honours ``wstrb`` byte by byte. A write with every strobe low changes
+nothing. Reserved bits read as zero and ignore
 writes. A write to a read-only register gets OKAY and changes nothing. An
 address outside the map (0x0040 to 0x7FFC and 0xA000 to 0xFFFC) gives
 SLVERR, with read data zero, and changes nothing.
@@ -610,7 +612,9 @@ accepts a transfer while the logic behind it is in reset.
      - reset values
      - kept
    * - ``awready``, ``wready``, ``arready``
-     - low at once
+     - low from the third rising edge of ``axil_clk`` after ``core_rst_n``
+       falls. A request taken at the first or second edge gets SLVERR, or
+       its normal response if it was answered before the second edge
      - low at once
    * - ``bvalid`` or ``rvalid`` already offered
      - held with its response and data until taken

@@ -344,8 +344,9 @@ estimate for its index is queued, at least 32 cycles have passed since the
 previous accept, and the cleaned output and its pipeline are empty.
 ``s_axis_comp_tready`` comes from a register, so each of these conditions
 is taken from the cycle before, and it falls in the cycle after an accept.
-If the estimate is missing while ``s_axis_comp_tvalid`` is high, the
-sample is late. ``LATE_COUNT`` counts it once and the ``late`` bit of
+A composite sample is late when ``s_axis_comp_tvalid`` is high, every
+other condition for ``s_axis_comp_tready`` holds, and its estimate is
+neither queued nor entering the queue. ``LATE_COUNT`` counts it once and the ``late`` bit of
 ``IRQ_STATUS`` is set. Composite accept to cleaned ``tvalid`` takes two
 cycles, because the composite is registered at the east edge and the
 cleaned sample leaves from a register there. The cleaned sample is held
@@ -790,14 +791,26 @@ information.
 
 Each domain has its own active-low reset, ``core_rst_n`` and
 ``axil_rst_n``, and receives a copy of the other's. Each copy goes through
-a ``pcc_reset_sync`` on the clock of the domain that uses it. The AXI
-slave's ``*ready`` outputs are cleared asynchronously by either reset.
-``bvalid`` and ``rvalid`` with their payload are cleared only by an AXI
-reset. A response already offered is held through a core reset until it is
-taken. A request accepted before a core reset, and not completed,
-gets an SLVERR response. The registers that carry data between the two
-domains, and the logic that drives them, take a reset whose assertion and
-release are both synchronised on their own clock.
+a ``pcc_reset_sync`` on the clock of the domain that uses it. Only the AXI
+reset clears the AXI slave's outputs at once. A core reset reaches the
+slave through a synchroniser on ``axil_clk`` at the second rising edge of
+``axil_clk`` after ``core_rst_n`` falls, and ``awready``, ``wready`` and
+``arready`` are low from the third, so while ``axil_rst_n`` is high the
+readies change only at ``axil_clk`` edges. A request taken at the first or
+second edge gets SLVERR, unless the register file answered it before the
+second edge, in which case it gets its normal response. ``bvalid`` and
+``rvalid`` with their payload are cleared only by an AXI reset. A response
+already offered is held through a core reset until it is taken. The
+registers that carry data between the two domains, and the logic that
+drives them, take a reset whose assertion and release are both
+synchronised on their own clock.
+
+The register file serves every AXI request, so it must not enter a core
+reset while the slave can still take one. The last such handshake is at
+the fourth ``core_clk`` edge after ``core_rst_n`` falls. The register
+file's synchroniser, ``u_regs_reset``, therefore asserts at the sixth
+``core_clk`` edge after ``core_rst_n`` falls, once its fifth stage has seen
+the reset, and releases at the third edge after ``core_rst_n`` rises.
 
 In the core domain the synchronised reset does not drive the datapath
 directly. Each unit (the sequencer, the fine delay, each lane, the
@@ -813,12 +826,17 @@ release 1.1, takes the canceller's copy.
 
 While only the AXI domain is in reset the datapath keeps running, its
 registers keep their values, and any hand-off in progress is dropped.
-While the core domain is in reset no stream transfer is accepted and no AXI
-request is accepted.
+While the core domain is in reset no stream transfer is accepted, and from
+the third ``axil_clk`` edge after ``core_rst_n`` falls until after the
+release no AXI request is accepted. A coefficient access taken at the first
+two edges meets lanes that are already in reset. It waits for port 0, as
+during the bank clearing, and ends with SLVERR.
 
 Each reset must be held low for at least 4 cycles of ``axil_clk``
 (8 of ``core_clk``, 75.5 ns). That covers the two-stage synchronisers on
-the slower clock and the hand-off registers behind them.
+the slower clock and the hand-off registers behind them, and the register
+file's synchroniser, which passes on only a reset of at least four
+``core_clk`` cycles.
 
 In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run
 at 25 MHz. ``scan_mode`` bypasses every reset synchroniser. Every register
@@ -1229,8 +1247,8 @@ The synchronisers that the reset ports feed stand in the middle of the
 core, straight above the reset pins, with their test bypass cells and the
 two inverters behind ``core_rst_n``, because their first stages are bound
 to the ports by one core period. Each reset copy, and the register file's
-synchroniser ``u_regs_reset``, is moved after global placement to the
-centre of the set and clear pins that it drives.
+synchroniser ``u_regs_reset`` (its output register), is moved after global
+placement to the centre of the set and clear pins that it drives.
 
 Every reset net with four or more set and clear pins then gets a buffer
 tree that the placement script builds. A leaf buffer drives at most 24
