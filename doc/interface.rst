@@ -614,7 +614,9 @@ accepts a transfer while the logic behind it is in reset.
    * - ``awready``, ``wready``, ``arready``
      - low from the third rising edge of ``axil_clk`` after ``core_rst_n``
        falls. A request taken at the first or second edge gets SLVERR, or
-       its normal response if it was answered before the second edge
+       its normal response if it was answered before the second edge. A
+       register read answered so can return the reset value of a unit
+       that is already in reset
      - low at once
    * - ``bvalid`` or ``rvalid`` already offered
      - held with its response and data until taken

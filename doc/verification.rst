@@ -307,8 +307,14 @@ cells and SRAMs that they need are modelled in ``tests/unit/models/``.
    * - ``canceller_tb.sv``
      - canceller
      - composites that follow their estimates and composites always
-       valid, accept spacing, latency, rounding and saturation, late
-       events, and a wrong rounding, which must fail
+       valid, accept spacing, latency, rounding and saturation, and late
+       events against a model of the definition in *Shamal-PCC interface*
+       (section Late composite): 300 composites offered back to back with
+       the estimates ahead (one late, offered during the clearing),
+       estimates entering from 11 cycles after the offer to 40 cycles
+       before it (none late, accepts exactly 32 cycles apart) and a short
+       lead (each sample late once). A wrong rounding and a late event
+       after each accept must fail
    * - ``fine_delay_tb.sv``
      - fine delay
      - delay 37.5 before traffic, delays of 440 and above, rises of 0.5
@@ -325,17 +331,36 @@ cells and SRAMs that they need are modelled in ``tests/unit/models/``.
        delta and its cycle, clamping, and the blocks skipped by the update
        rules
    * - ``axil_tb.sv``
-     - AXI4-Lite slave and register file
+     - AXI4-Lite slave and register file, with the reset synchronisers
+       wired as in the top
      - the register map, events, counters and interrupt, unmapped
        addresses, coefficient accesses, and resets of each kind around
-       each transfer
+       each transfer; a master that decides on the readies 3.0, 6.0 or
+       7.5 ns before its edge while a core reset falls 1.0 to 17.0 ns
+       before one of the four edges after the offer (136 cases), with
+       both sides' handshake and response counts compared; every output
+       change away from an ``axil_clk`` edge while ``axil_rst_n`` is
+       high; the readies low from the third edge after a core reset
+       falls, no handshake while the register file is in reset, and
+       SLVERR for a request cut short; writes with no strobe to every
+       writable register and to a coefficient word. Readies cleared at
+       once, readies left ungated, OKAY for a cut request and a delay
+       step on a write with no strobe must fail
 
-``python3 tests/unit/run_unit.py`` builds the lane and canceller benches
-with Verilator, runs them, and runs each once more with its planted fault
-to show that the bench catches it. The other four benches are not yet
-listed in it. The fine delay's bench, run by hand on release 1.1's RTL,
-matches all 2,990 samples but fails seeds 2, 3 and 5 with a clamp count
-one too high at the end of the run, which is open.
+``python3 tests/unit/run_unit.py`` builds the lane, canceller and AXI
+benches with Verilator, runs them, and runs each once more with each of
+its planted faults to show that the bench catches it. CI runs all three.
+The other three benches are not yet listed in it. The AXI bench covers
+register accesses around a core reset. A coefficient access cut short by
+a core reset, which meets lanes already in reset, is not yet in it. Each
+new check of the AXI and canceller benches was seen to fail on release
+2.0's RTL before the three mends of the AXI readies, the late count and
+writes with no strobe (commit ``bb28587``), for example "handshakes:
+master counted 1, slave took 0" and "300 late events, 1 expected".
+
+The fine delay's bench, run by hand, matches all 2,990 samples but fails
+seeds 2 and 3 (and 5 on release 1.1's RTL) with a clamp count one too high
+at the end of the run, which is open.
 
 Model tests
 -----------

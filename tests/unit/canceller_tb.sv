@@ -2,6 +2,16 @@
 module canceller_tb;
 
   localparam int SAMPLES = 2600;
+  localparam int CLEAR_CYCLES = 40;
+  localparam int FIRST_PSUM = 45;
+
+  // Composite modes
+  localparam int FOLLOW = 0;
+  localparam int ALWAYS = 1;
+  localparam int PRESSURE = 2;
+  localparam int GAPS = 3;
+  localparam int LEAD = 4;
+  localparam int SHORT_LEAD = 5;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -59,14 +69,15 @@ module canceller_tb;
   longint      ready_at [SAMPLES];
   longint      offered_at [SAMPLES];
   longint      accepted_at [SAMPLES];
-  logic        late [SAMPLES];
-  longint      late_at [SAMPLES];
 
   int     errors = 0;
   longint cycle = 0;
-  int     mode = 0;
+  int     mode = FOLLOW;
+  int     offer_start = 0;
+  logic   hold = 1'b0;
   logic   bad_round = 1'b0;
   logic   bad_pointer = 1'b0;
+  logic   bad_late = 1'b0;
 
   // Expected cleaned component
   function automatic logic [12:0] expected(input logic [11:0] d, input longint s);
@@ -126,25 +137,26 @@ module canceller_tb;
                  longint'($urandom_range(262143));
       sum_q[n] = -sum_i[n];
     end
-    late[n] = 1'b0;
   endtask
 
-  // Bench state
+  // Bench state, cleared by every reset
   int     issued;
   int     matched;
   int     offered;
   int     accepted;
   int     cleaned;
+  longint epoch_cycle;
   longint last_psum;
   longint last_accept;
   logic   accept_before;
-  logic   clearing_before;
+  logic   tvalid_before;
+  logic   late_seen;
   logic   out_pending;
-  int     out_sample;
   int     late_count;
   int     late_expected;
   int     sat_count;
   int     sat_expected;
+  int     short_wait;
   logic [31:0] held_tdata;
 
   initial begin
@@ -161,15 +173,18 @@ module canceller_tb;
       offered = 0;
       accepted = 0;
       cleaned = 0;
+      epoch_cycle = 0;
       last_psum = -100;
       last_accept = -100;
       accept_before = 1'b0;
-      clearing_before = 1'b1;
+      tvalid_before = 1'b0;
+      late_seen = 1'b0;
       out_pending = 1'b0;
       late_count = 0;
       late_expected = 0;
       sat_count = 0;
       sat_expected = 0;
+      short_wait = 1;
       psum_valid = 1'b0;
       comp_tvalid = 1'b0;
       clean_tready = 1'b0;
@@ -179,18 +194,41 @@ module canceller_tb;
         errors++;
       end
     end else begin
+      logic other_ready;
+      logic estimate_ready;
       logic ready_model;
+      logic late_model;
       logic accept;
       cycle++;
+      epoch_cycle++;
 
       // Check the accept rule cycle by cycle
-      ready_model = !clearing_before && issued > accepted && accepted < SAMPLES &&
-                    cycle >= ready_at[accepted] && cycle - last_accept >= 32 &&
-                    !accept_before && !out_pending;
+      // The inputs still hold the values driven for the cycle before.
+      other_ready = !clearing && cycle - last_accept >= 32 && !accept_before && !out_pending;
+      estimate_ready = issued > accepted && accepted < SAMPLES && cycle >= ready_at[accepted];
+      ready_model = other_ready && estimate_ready;
       if (comp_tready != ready_model) begin
         $error("canceller_tb: tready %b in cycle %0d, expected %b", comp_tready, cycle,
                ready_model);
         errors++;
+      end
+
+      // Check the late flag: offered while every other condition for tready held and the
+      // estimate was neither queued nor entering the queue, once per sample
+      late_model = other_ready && !estimate_ready && tvalid_before && accepted < SAMPLES;
+      if (late_event != (late_model && !late_seen)) begin
+        $error("canceller_tb: late_event %b in cycle %0d, expected %b (composite %0d %s, estimate %s)",
+               late_event, cycle, late_model && !late_seen, accepted,
+               offered > accepted ? $sformatf("offered in cycle %0d", offered_at[accepted]) : "not offered",
+               issued > accepted ? $sformatf("queued from cycle %0d", ready_at[accepted]) : "not issued");
+        errors++;
+      end
+      late_expected += int'(late_model && !late_seen);
+      late_count += int'(late_event);
+      if (accept_before) begin
+        late_seen = 1'b0;
+      end else if (late_model) begin
+        late_seen = 1'b1;
       end
 
       // Check the cleaned sample and the error
@@ -227,7 +265,6 @@ module canceller_tb;
         end
         sat_expected += int'(want_i[12] || want_q[12]);
         out_pending = 1'b1;
-        out_sample = cleaned;
         held_tdata = clean_tdata;
         cleaned++;
       end else if (sat_event) begin
@@ -240,19 +277,11 @@ module canceller_tb;
       end
       sat_count += int'(sat_event);
 
-      // Count late flags against the offer times
-      if (late_event) begin
-        late_count++;
-        if (offered == 0 || !late[offered - 1] || accepted == offered ||
-            cycle != late_at[offered - 1] + 1) begin
-          $error("canceller_tb: late_event in cycle %0d for no late sample", cycle);
-          errors++;
-        end
-      end
-
       // Drive the next cycle: output back-pressure
-      if (mode == 2) begin
+      if (mode == PRESSURE) begin
         clean_tready = $urandom_range(39) == 0 ? !clean_tready : clean_tready;
+      end else if (mode == LEAD || mode == SHORT_LEAD) begin
+        clean_tready = 1'b1;
       end else begin
         clean_tready = $urandom_range(19) != 0;
       end
@@ -260,29 +289,41 @@ module canceller_tb;
         out_pending = 1'b0;
       end
 
-      // Partial sums, at most two samples ahead of the accepted composites
+      // Partial sums
+      // With a lead they come every 32 cycles from FIRST_PSUM on, up to three ahead of the
+      // accepted composites. With a short lead each one comes only after the previous accept,
+      // late enough that its composite waits past the spacing.
       matched += int'(comp_accept);
       psum_valid = 1'b0;
-      if (issued < SAMPLES && issued < matched + 2 && cycle - last_psum >= 32 &&
-          $urandom_range(3) != 0 && !clearing) begin
-        psum_valid = 1'b1;
-        psum_i_all = spread(sum_i[issued]);
-        psum_q_all = spread(sum_q[issued]);
-        ready_at[issued] = cycle + 6;
-        last_psum = cycle;
-        issued++;
+      if (issued < SAMPLES && cycle - last_psum >= 32 && !clearing) begin
+        logic issue;
+        case (mode)
+          LEAD: issue = issued < matched + 3 && epoch_cycle >= FIRST_PSUM;
+          SHORT_LEAD: issue = issued == accepted && epoch_cycle >= FIRST_PSUM &&
+                              (issued == 0 || cycle >= last_accept + 26 + short_wait);
+          default: issue = issued < matched + 2 && $urandom_range(3) != 0;
+        endcase
+        if (issue) begin
+          psum_valid = 1'b1;
+          psum_i_all = spread(sum_i[issued]);
+          psum_q_all = spread(sum_q[issued]);
+          ready_at[issued] = cycle + 6;
+          last_psum = cycle;
+          issued++;
+        end
       end
 
       // Composite stream, dropping tvalid after each transfer
       if (accept_before) begin
         comp_tvalid = 1'b0;
       end
-      if (!comp_tvalid && offered < SAMPLES && offered == accepted) begin
+      if (!hold && !comp_tvalid && offered < SAMPLES && offered == accepted) begin
         logic offer;
         case (mode)
-          0: offer = issued > offered &&
-                     cycle >= ready_at[offered] + longint'($urandom_range(12)) - 2;
-          1: offer = 1'b1;
+          FOLLOW: offer = issued > offered &&
+                          cycle >= ready_at[offered] + longint'($urandom_range(12)) - 2;
+          ALWAYS: offer = 1'b1;
+          LEAD, SHORT_LEAD: offer = epoch_cycle >= offer_start;
           default: offer = $urandom_range(15) == 0;
         endcase
         if (offer) begin
@@ -292,29 +333,73 @@ module canceller_tb;
           offered++;
         end
       end
-      if (comp_tvalid && !late[offered - 1] &&
-          (issued < offered || cycle < ready_at[offered - 1])) begin
-        late[offered - 1] = 1'b1;
-        late_at[offered - 1] = cycle;
-        late_expected++;
-      end
 
-      clearing_before = clearing;
-      clearing = cycle < 40;
+      tvalid_before = comp_tvalid;
+      clearing = epoch_cycle < CLEAR_CYCLES;
       accept = comp_tvalid && comp_tready;
       accept_before = accept;
       if (accept) begin
+        if (mode == LEAD && accepted > 0 && cycle - last_accept != 32) begin
+          $error("canceller_tb: composite %0d accepted %0d cycles after the one before, expected 32",
+                 accepted, cycle - last_accept);
+          errors++;
+        end
         accepted_at[accepted] = cycle;
         last_accept = cycle;
+        short_wait = 1 + int'($urandom_range(19));
         accepted++;
       end
     end
   end
 
+  // Flag the composite after each accept as late, a planted fault
+  // That is what a flag raised whenever the estimate is not yet queued gives while each estimate
+  // enters the queue after its composite is offered.
+  always @(negedge clk) begin
+    if (bad_late && mode == LEAD && rst_n && comp_accept) begin
+      force late_event = 1'b1;
+      @(negedge clk);
+      release late_event;
+    end
+  end
+
+  // Reset the canceller between runs
+  task automatic core_reset(input int next_mode, input int next_offer_start);
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    mode = next_mode;
+    offer_start = next_offer_start;
+    hold = 1'b0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Stop offering composites after a number of accepts and let the last one leave
+  task automatic finish_run(input int samples);
+    wait (accepted >= samples);
+    hold = 1'b1;
+    wait (cleaned == offered);
+    repeat (40) @(negedge clk);
+  endtask
+
+  // Check the late events of one run
+  task automatic check_run(input string what, input int want_late);
+    $display("canceller_tb: %s: %0d samples, %0d late events, %0d expected by the definition",
+             what, cleaned, late_count, late_expected);
+    if (late_count != late_expected || (want_late >= 0 && late_count != want_late)) begin
+      $error("canceller_tb: %s: %0d late events, expected %0d", what, late_count,
+             want_late >= 0 ? want_late : late_expected);
+      errors++;
+    end
+  endtask
+
   // Stimulus
   initial begin
+    int leads [16];
     bad_round = $test$plusargs("bad_round");
     bad_pointer = $test$plusargs("bad_pointer");
+    bad_late = $test$plusargs("bad_late");
     if ($test$plusargs("trace")) begin
       $dumpfile("canceller_tb.vcd");
       $dumpvars(0, canceller_tb);
@@ -330,30 +415,71 @@ module canceller_tb;
     rst_n = 1'b1;
 
     $display("canceller_tb: composites that follow their estimates");
-    mode = 0;
+    mode = FOLLOW;
     wait (accepted >= 700);
     $display("canceller_tb: composites always valid");
-    mode = 1;
+    mode = ALWAYS;
     wait (accepted >= 1300);
     $display("canceller_tb: back-pressure on the cleaned stream");
-    mode = 2;
+    mode = PRESSURE;
     wait (accepted >= 1900);
     $display("canceller_tb: random composite gaps");
-    mode = 3;
+    mode = GAPS;
     wait (cleaned >= SAMPLES);
     repeat (40) @(negedge clk);
-
-    if (late_count != late_expected) begin
-      $error("canceller_tb: %0d late events, expected %0d", late_count, late_expected);
-      errors++;
-    end
+    check_run("mixed traffic", -1);
     if (sat_count != sat_expected || sat_expected < 50 || late_expected < 50) begin
       $error("canceller_tb: %0d saturated and %0d late samples, too few or miscounted",
              sat_count, late_expected);
       errors++;
     end
-    $display("canceller_tb: %0d samples, %0d late, %0d saturated", cleaned, late_expected,
-             sat_expected);
+
+    // Offer the first composite from the reset on, before any estimate exists
+    $display("canceller_tb: estimates ahead, first composite offered during the clearing");
+    core_reset(LEAD, 1);
+    finish_run(300);
+    check_run("first composite offered during the clearing", 1);
+
+    // Let each estimate enter the queue 11 down to 1 cycles after its composite is offered,
+    // then in the same cycle, then before it
+    // The first composite is offered this many cycles after its estimate is queued, and the
+    // following estimates enter 30 minus this many cycles after their composites are offered.
+    leads = '{19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 40, 70};
+    foreach (leads[k]) begin
+      int first;
+      int last;
+      core_reset(LEAD, FIRST_PSUM + 6 + leads[k]);
+      finish_run(40);
+
+      // Measure when each estimate entered the queue against the offer of its composite
+      first = 1000;
+      last = -1000;
+      for (int n = 1; n < cleaned; n++) begin
+        int entry;
+        entry = int'(ready_at[n] - 1 - offered_at[n]);
+        first = entry < first ? entry : first;
+        last = entry > last ? entry : last;
+      end
+      if (leads[k] <= 30 && (first != 30 - leads[k] || last != 30 - leads[k])) begin
+        $error("canceller_tb: estimates entered %0d to %0d cycles after their composites, expected %0d", first,
+               last, 30 - leads[k]);
+        errors++;
+      end
+      if (first != last) begin
+        check_run($sformatf("estimates entering the queue %0d to %0d cycles after their composites are offered",
+                            first, last), 0);
+      end else if (first >= 0) begin
+        check_run($sformatf("estimates entering the queue %0d cycles after their composites are offered", first), 0);
+      end else begin
+        check_run($sformatf("estimates queued %0d cycles before their composites are offered", -first), 0);
+      end
+    end
+
+    $display("canceller_tb: short lead, every composite waits for its estimate");
+    core_reset(SHORT_LEAD, 1);
+    finish_run(100);
+    check_run("short lead", cleaned);
+
     if (errors == 0) begin
       $display("canceller_tb: PASS");
     end else begin

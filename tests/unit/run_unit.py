@@ -27,12 +27,32 @@ BENCHES = {
         "tb/pcc_tb_queue_check.sv",
         "tests/unit/models/sky130_fd_sc_hd__sdlclkp_2.sv",
     ],
+    "axil": [
+        "rtl/pcc_axil_slave.sv",
+        "rtl/pcc_regs.sv",
+        "rtl/pcc_reset_sync.sv",
+        "rtl/pcc_reset_copy.sv",
+        "rtl/pcc_sequencer.sv",
+        "rtl/pcc_clock_gate.sv",
+        "tests/unit/models/sky130_fd_sc_hd__sdlclkp_2.sv",
+    ],
 }
 
 # Runs that must fail, with the message that shows the check caught the fault
 NEGATIVE = {
     "lane": [("+bad_delta", "delta for tap"), ("+bad_order", "fetch of tap")],
-    "canceller": [("+bad_round", "cleaned sample"), ("+bad_pointer", "estimate queue pointer at 3")],
+    "canceller": [
+        ("+bad_round", "cleaned sample"),
+        ("+bad_pointer", "estimate queue pointer at 3"),
+        ("+bad_late", "late_event 1 in cycle"),
+    ],
+    "axil": [
+        ("+bad_ready_clear", "master counted 1, slave took 0"),
+        ("+bad_ready_clear", "between axil_clk edges"),
+        ("+bad_ready_gate", "ready high at axil_clk edge 3"),
+        ("+bad_cut_okay", "cut short by the core reset got 0"),
+        ("+bad_no_strobe", "write with no strobe to 000c: delay_wr pulsed"),
+    ],
 }
 
 
@@ -93,7 +113,7 @@ def main():
         for plusarg, message in NEGATIVE[name]:
             code, output = run(binary, build_dir, [plusarg], args.seed)
             if code != 0 and message in output and f"{name}_tb: PASS" not in output:
-                print(f"run_unit: {name} {plusarg} fails as it must")
+                print(f"run_unit: {name} {plusarg} fails as it must ({message})")
             else:
                 print(output, end="")
                 print(f"run_unit: {name} {plusarg} FAIL (the planted fault went unseen)")
