@@ -13,6 +13,13 @@ set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 # Tool settings of this stage
 if {[info exists ::env(FLOW_PLACE_HOOK)]} { source $::env(FLOW_PLACE_HOOK) }
 
+# Tie cells at their loads
+# Synthesis leaves one tie cell for every constant of a module, and repair buffers it into a long net across
+# the die, whose far end broke the slew limit at sign-off (a buf_6 driving 685 um, 1.771 ns at ss) while the
+# flow's own timing passes constant nets by. Each load gets a tie cell of its own beside it instead.
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
 # Global placement
 global_placement -density $place_density -random_seed $place_seed -timing_driven -routability_driven
 set density_report $results/3_1_density.txt
