@@ -1,11 +1,13 @@
 Shamal-PCC release 1.1 ECO
 ==========================
 
-This guide describes release 1.1 as it stands at commit ``b7914f4``,
-where its ECO flow, patches and sign-off configuration live. Check that
-commit out to rebuild release 1.1 (records at ``a259706``). Later
-commits carry release 2.0, whose RTL holds the power monitor itself, so
-the ECO flow and its make targets are no longer in them.
+This guide describes release 1.1 as it stands at commit ``b7914f4``.
+Check that commit out to rebuild release 1.1 (records at ``a259706``).
+Later commits carry release 2.0, whose RTL holds the power monitor
+itself. They keep the ECO's scripts, patches and sign-off configuration
+(``eco.mk``, ``eco/``, ``flow/eco1*.tcl``, ``flow/scripts/eco_*``,
+``signoff/shamal_pcc_eco1*.toml``) as they were at ``b7914f4``, outside
+the build and CI, and only run them at that commit.
 
 Release 1.1 is release 1.0 with the block power monitor (*Shamal-PCC
 specification*, section Block power monitor) added as a functional ECO on
