@@ -790,7 +790,22 @@ Power plan, planned reset trees and spare cells. The outline is release
 1.1's, and from commit ``6468b97`` on every pin stands at release 1.1's
 place, drawn from release 1.1's committed abstract. The registers,
 ``ID`` 0x5043_0802 included, are release 1.1's, and so is every port's
-function. The README gives the state of its sign-off. No hand-off views
+function but for three mends:
+
+* A core reset no longer clears ``awready``, ``wready`` and ``arready``
+  inside an ``axil_clk`` cycle. They are low from the third rising edge of
+  ``axil_clk`` after ``core_rst_n`` falls, so a master that decides on a
+  ready before its edge agrees with the slave on every handshake. A
+  request taken at the first two edges gets SLVERR unless it was answered
+  first, and the register file enters the reset only at the sixth
+  ``core_clk`` edge.
+* ``LATE_COUNT`` and ``IRQ_STATUS.late`` count a composite only when it
+  waits for its estimate and for nothing else, so back-to-back composites
+  with the reference ahead no longer count as late.
+* A write with every strobe low changes nothing. A ``DELAY`` write with
+  ``wstrb`` 0 used to act as a write of the value read back.
+
+The README gives the state of its sign-off. No hand-off views
 of release 2.0 have been written from a layout with release 1.1's pins
 yet, so integrate against release 1.1's views (``views/release_1_1/``)
 until they are; ``make compare-views-1.1`` compares them.

@@ -402,23 +402,29 @@ Mutants and proofs
 ------------------
 
 On release 2.0's RTL the sign-off command's mutant check passes its bars
-with three survivors: 7 (the canceller's spacing counter without reset),
-106 (engine 1's read pointer moved on the inverted condition, release
-1.0's 105 under a new number) and 32 (lane 3's swap-pending bit of set 3
-inverted). Mutant 32 is a real difference that no run of the locked
-testbench reaches, since no run swaps set 3's pages in lane 3 after such
-a flip. It is listed as a weakness, not answered with a test, because the
-testbench is locked for this release. Mutants 7 and 106 change no
+with four survivors (run 39): 8 (the canceller's spacing counter without
+reset), 107 (engine 1's read pointer moved on the inverted condition,
+release 1.0's 105), 32 (lane 3's swap-pending bit of set 3 inverted) and
+93 (the clearing term of the late-composite condition stuck at 0). Mutant
+32 is a real difference that no run of the locked testbench reaches,
+since no run swaps set 3's pages in lane 3 after such a flip. It is listed
+as a weakness, not answered with a test, because the testbench is locked
+for this release. Mutant 93 lets a composite offered during the bank
+clearing count as late while the banks are cleared instead of once they
+are cleared, so the count is the same and only the cycle differs. The
+canceller's unit bench, whose model of the late definition is exact to the
+cycle, fails on it ("late_event 1 in cycle 89664, expected 0"), run by
+hand on a copy of the RTL with the mutant. Mutants 8 and 107 change no
 output of the units that hold them. ``python3 tests/mutants/prove_mutant.py``
 shows this by comparing a copy of the RTL with each mutant's patch from
 ``tests/cases/mutants/`` against the RTL, in an environment of the
 reset synchroniser, the reset copies and the sequencer, for every input
 from an all-zero start. An SRAM that the environment leaves out has its
-gated clock pins compared as their gates' enables. Mutant 106 is proved
+gated clock pins compared as their gates' enables. Mutant 107 is proved
 in the ``func`` mode, with
 ``scan_mode`` and ``scan_en`` at 0. Two further cases must be found to
 differ, and the script fails unless every case ends as it expects. The
-``resets`` run catches mutant 13 (lane 5's reset copy without its clear)
+``resets`` run catches the mutant of lane 5's reset copy without its clear
 with a coefficient read cut by a core reset in each lane, which every
 lane must end alike.
 
@@ -436,13 +442,18 @@ What is not covered
 
 The following is not yet checked by any run or script of the repository:
 
-* a reset shorter than its minimum length in the top-level bench (the AXI
-  unit bench alone tries resets of 1 to 3 ``axil_clk`` cycles), and a
-  reset with a stopped clock, which the specification does not allow;
+* a reset shorter than its minimum length in the top-level bench, and a
+  reset with a stopped clock, which the specification does not allow.
+  The AXI unit bench tries resets of 1 to 3 ``axil_clk`` cycles and
+  accepts either the reset value or the kept value of a register, since
+  the register file's synchroniser passes on only a reset of at least
+  four ``core_clk`` cycles;
 * ``NUM_LANES`` other than 8;
-* late samples other than the single one of the ``axi`` run;
-* the engine, updater, fine delay and AXI unit benches in continuous
-  integration, which runs only the lane and canceller benches.
+* late samples in the top-level bench other than the single one of the
+  ``axi`` run (the canceller's unit bench counts them in every case);
+* a coefficient access cut short by a core reset in the AXI unit bench;
+* the engine, updater and fine delay unit benches in continuous
+  integration, which runs the lane, canceller and AXI benches.
 
 Coverage runs in continuous integration since the RTL freeze. The
 sign-off run of run 17 measured it on the frozen RTL, with the figures
