@@ -805,10 +805,15 @@ function but for three mends:
 * A write with every strobe low changes nothing. A ``DELAY`` write with
   ``wstrb`` 0 used to act as a write of the value read back.
 
-The README gives the state of its sign-off. No hand-off views
-of release 2.0 have been written from a layout with release 1.1's pins
-yet, so integrate against release 1.1's views (``views/release_1_1/``)
-until they are; ``make compare-views-1.1`` compares them.
+The README gives the state of its sign-off. Release 2.0's hand-off
+views, from its release run (run 40), are committed under
+``views/release_2_0/``. Their abstract equals release 1.1's, pin for pin
+and obstruction for obstruction. Their timing differs, most in the
+clock-to-output of ``awready``, ``wready`` and ``arready``, 9.50 ns at ss
+into the lightest load against release 1.1's 5.22 ns, which still meets
+the budget of 7.5 ns outside the block with 5.2 ns to spare. Integrate against release
+2.0's views. ``make compare-views-1.1`` compares the views of a rebuilt
+layout with release 1.1's.
 
 Power
 ~~~~~
@@ -827,23 +832,26 @@ Each unit's reset copy now stands among its loads, and drives them
 through a buffer tree that the layout flow builds from their places
 (specification, section Reset distribution). Release 1.0's path from the
 register file's synchroniser to its registers ran through about thirty
-buffers with 1.7 ns of recovery slack. In run 37, on the flow's
-extraction, the worst recovery slack of a reset copy is 4.332 ns
-(``u_regs_reset``, 5 buffers) at ss and the worst removal slack
-0.182 ns at ff (lane 0's copy). The reset ports' own bound of one period
-holds with 4.122 ns (``core_rst_n``) and 6.698 ns (``axil_rst_n``) to
-spare.
+buffers with 1.7 ns of recovery slack. In run 39, on the flow's
+extraction, the worst recovery slack of a reset copy is 5.475 ns
+(``u_updater_reset``, 4 buffers) at ss and the worst removal slack
+0.165 ns at ff (engine 1's copy). The register file's synchroniser
+``u_regs_reset`` has 6.260 ns of recovery through 5 buffers. The reset
+ports' own bound of one period holds with 3.980 ns (``core_rst_n``) and
+6.720 ns (``axil_rst_n``) to spare. A core reset must still be held low
+for 8 ``core_clk`` cycles, which also covers the register file's
+synchroniser, since it passes on only a reset of at least four.
 
 Spare cells
 ~~~~~~~~~~~
 
 The block holds 72 groups of spare cells for later changes in metal
 alone, 1,008 cells in all. ``runs/spare_cells.txt`` lists each cell's
-name, kind and place in run 37's layout, and ``runs/layout_spares.png``
-shows them with the SRAMs. Of the 72 groups, 33 stand in 200 um squares
-where global routing found no overflow, 28 where it found under 100
-tracks over and 11 where it found more, in the middle band between the
-lane rows (run 37).
+name, kind and place in release 2.0's layout (run 40), and
+``runs/layout_spares.png`` shows them with the SRAMs. In run 37's layout,
+before the mends, 33 of the 72 groups stood in 200 um squares where
+global routing found no overflow, 28 where it found under 100 tracks over
+and 11 where it found more, in the middle band between the lane rows.
 
 .. list-table::
    :header-rows: 1

@@ -1271,7 +1271,7 @@ crosstalk, which no limit of the sign-off asks for, and its log warns of
 the tree nets that it may not buffer. Keep an eye on that count when the
 routing changes.
 
-.. list-table::
+.. list-table:: Reset trees of run 39 (release 2.0)
    :header-rows: 1
 
    * - Reset net
@@ -1279,46 +1279,45 @@ routing changes.
      - Buffers (leaf, branch, root)
      - Repeaters
    * - Each lane's copy
-     - 31
-     - 2, 0, 1 (lane 7: 6, 0, 1)
+     - 36
+     - 4 to 6, 0, 1
      - 0
    * - Each gradient engine's copy
-     - 11
-     - 6, 0, 1 (engine 1: 1, 0, 0)
+     - 13
+     - 7, 0, 1 (engine 1: 1, 0, 0)
      - 1 (engine 1: 0)
    * - ``u_canceller_reset`` (with the power monitor)
      - 105
-     - 17, 3, 1
-     - 1
+     - 8, 0, 1
+     - 0
    * - ``u_fine_delay_reset``
      - 81
-     - 7, 0, 1
+     - 4, 0, 1
      - 0
    * - ``u_regs_reset``
-     - 198, and 12 behind the AND with the AXI reset
-     - 14, 2, 1, and 4, 0, 1
+     - 200, and 12 behind the AND with the AXI reset
+     - 16, 2, 1, and 2, 0, 1
      - 0
    * - ``u_sequencer_reset``
      - 39
-     - 10, 2, 1
-     - 0
+     - 8, 0, 1
+     - 2
    * - ``u_updater_reset``
      - 282
      - 22, 4, 1
-     - 1
+     - 2
    * - ``u_axil_reset``
-     - 39
-     - 5, 0, 1
-     - 0
+     - 41
+     - 3, 0, 1
+     - 1
    * - ``core_rst_n`` to the copies and synchronisers
-     - 36
-     - 21, 4, 1
-     - 9
-   * - Four feeders of ``u_axil_reset``, ``u_axil_reset_core`` and
-       ``u_axil_reset_link``
-     - 1 or 2 each
+     - 24
+     - 19, 4, 1
+     - 11
+   * - Two feeders, of ``u_axil_reset_core`` and ``u_axil_reset_link``
      - 1 each
-     - 2 in all
+     - 1 each
+     - 1 in all
 
 The placement stage lists each tree in ``3_place_reset_trees.txt``, and
 every stage from placement on writes the recovery and removal slack of

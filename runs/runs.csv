@@ -40,3 +40,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 35_release_2_0,2026-12-26,dae6745,release run (SIGNOFF PASS; pins moved),0.22,0.00,0.10,6452,0,3731174,55.43
 36_release_2_0,2026-12-26,175d43f,release run (stopped; antenna and electrical failed),0.06,0.00,0.07,10008,0,3740072,55.56
 37_release_2_0,2026-12-26,2655012,release run,0.21,0.00,0.09,11917,0,3738655,55.54
+38_release_2_0_mends,2026-12-26,bb28587,final GDS; sign-off slack and electrical (electrical failed),0.21,0.00,0.09,11917,0,3738848,
+39_release_2_0_mends,2026-12-26,65f09de,whole sign-off (SIGNOFF PASS),0.00,0.00,0.09,8692,0,3754472,55.78
+40_release_2_0_mends,2026-12-26,6e5c530,release run (SIGNOFF PASS),0.00,0.00,0.09,8692,0,3754472,55.78
+41_release_2_0_mends,2026-12-26,6e5c530+,final GDS (trial t41a),0.00,0.00,0.09,10590,0,3749593,
+41_release_2_0_mends,2026-12-26,6e5c530+,final GDS (trial t41b),-0.10,0.00,0.09,8080,0,3750037,
