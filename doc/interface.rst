@@ -590,7 +590,10 @@ Hold each reset low for at least 4 cycles of ``axil_clk`` (8 of
 ``core_clk``, 75.5 ns), with both clocks running, because some of the
 reset copies assert on a clock edge. You may reset either domain alone,
 at any time, or both together and release them in either order. No port
-accepts a transfer while the logic behind it is in reset.
+accepts a transfer while the logic behind it is in reset, with one
+exception: a coefficient access taken at the first or second rising edge
+of ``axil_clk`` after ``core_rst_n`` falls meets lanes that are already in
+reset, and ends with SLVERR.
 
 .. list-table::
    :header-rows: 1
