@@ -792,7 +792,7 @@ place, drawn from release 1.1's committed abstract. The registers,
 ``ID`` 0x5043_0802 included, are release 1.1's, and so is every port's
 function but for three mends:
 
-* A core reset no longer clears ``awready``, ``wready`` and ``arready``
+* A core reset does not clear ``awready``, ``wready`` and ``arready``
   inside an ``axil_clk`` cycle. They are low from the third rising edge of
   ``axil_clk`` after ``core_rst_n`` falls, so a master that decides on a
   ready before its edge agrees with the slave on every handshake. A
@@ -801,9 +801,9 @@ function but for three mends:
   ``core_clk`` edge.
 * ``LATE_COUNT`` and ``IRQ_STATUS.late`` count a composite only when it
   waits for its estimate and for nothing else, so back-to-back composites
-  with the reference ahead no longer count as late.
-* A write with every strobe low changes nothing. A ``DELAY`` write with
-  ``wstrb`` 0 used to act as a write of the value read back.
+  with the reference ahead do not count as late.
+* A write with every strobe low changes nothing, where release 1.1 took
+  a ``DELAY`` write with ``wstrb`` 0 as a write of the value read back.
 
 The README gives the state of its sign-off. Release 2.0's hand-off
 views, from its release run (run 40), are committed under
