@@ -315,7 +315,7 @@ request gets exactly one response, unless an AXI reset intervenes (see
 
    * - Access
      - Performed in the core domain
-     - Response offered, at the earliest
+     - Response offered
    * - Register
      - in the ``core_clk`` cycle that begins at the ``axil_clk`` edge of
        the handshake
@@ -331,7 +331,8 @@ Register map
 
 All registers are 32 bits wide. Address bits 1:0 are ignored, and a write
 honours ``wstrb`` byte by byte. A write with every strobe low changes
-nothing. Reserved bits read as zero and ignore
+nothing and gets its response one ``axil_clk`` cycle after the handshake,
+also in the coefficient space. Reserved bits read as zero and ignore
 writes. A write to a read-only register gets OKAY and changes nothing. An
 address outside the map (0x0040 to 0x7FFC and 0xA000 to 0xFFFC) gives
 SLVERR, with read data zero, and changes nothing.
