@@ -3,6 +3,7 @@
   "files": [
     "rtl/pcc_clock_gate.sv",
     "rtl/pcc_reset_sync.sv",
+    "rtl/pcc_reset_late.sv",
     "rtl/pcc_reset_copy.sv",
     "rtl/pcc_sram_256x32.sv",
     "rtl/pcc_sram_512x32.sv",

@@ -20,6 +20,8 @@ module pcc_canceller #(
   output logic [31:0]  m_axis_clean_tdata,
   output logic         m_axis_clean_tvalid,
   input  logic         m_axis_clean_tready,
+  // Closed at once by a core reset, long before this unit's own reset asserts
+  input  logic         stream_open,
 
   input  logic         clearing,
   output logic         comp_accept,
@@ -285,6 +287,12 @@ module pcc_canceller #(
   logic        accept;
   logic        comp_valid;
   logic        comp_clk;
+  logic        comp_ready;
+  logic        clean_valid;
+
+  // Close both handshakes at the stream gate, which clears at once, so the port and this unit agree
+  assign s_axis_comp_tready = comp_ready && stream_open;
+  assign m_axis_clean_tvalid = clean_valid && stream_open;
 
   assign accept = s_axis_comp_tvalid & s_axis_comp_tready;
 
@@ -379,11 +387,11 @@ module pcc_canceller #(
   // Register tready; the stream inputs arrive late in the cycle, so each meets only the last gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s_axis_comp_tready <= 1'b0;
+      comp_ready <= 1'b0;
       gap <= 6'd32;
     end else begin
-      s_axis_comp_tready <= ready_base && !accept &&
-                            !(m_axis_clean_tvalid && !m_axis_clean_tready);
+      comp_ready <= ready_base && !accept &&
+                    !(m_axis_clean_tvalid && !m_axis_clean_tready);
       if (accept) begin
         gap <= 6'd1;
       end else if (gap != 6'd32) begin
@@ -400,7 +408,7 @@ module pcc_canceller #(
   logic late_base;
   logic late_now;
 
-  assign late_base = !clearing && queue_count_next == '0 && gap >= 6'd31 && !comp_valid;
+  assign late_base = !clearing && queue_count_next == '0 && gap >= 6'd31 && !comp_valid && stream_open;
   assign late_now = late_base && s_axis_comp_tvalid && !accept &&
                     !(m_axis_clean_tvalid && !m_axis_clean_tready);
 
@@ -421,13 +429,13 @@ module pcc_canceller #(
   // Output flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_axis_clean_tvalid <= 1'b0;
+      clean_valid <= 1'b0;
       err_valid <= 1'b0;
       sat_event <= 1'b0;
       comp_accept <= 1'b0;
       comp_valid <= 1'b0;
     end else begin
-      m_axis_clean_tvalid <= comp_valid || (m_axis_clean_tvalid && !m_axis_clean_tready);
+      clean_valid <= comp_valid || (m_axis_clean_tvalid && !m_axis_clean_tready);
       err_valid <= comp_valid;
       sat_event <= comp_valid && (clean_i[12] || clean_q[12]);
       comp_accept <= accept;

@@ -26,6 +26,8 @@ module pcc_fir_lane #(
   input  logic        clearing,
   input  logic [7:0]  clear_addr,
 
+  // A core reset is on its way: the lane serves a coefficient access first
+  input  logic        reset_pending,
   input  logic        coef_req,
   input  logic        coef_we,
   input  logic [7:0]  coef_addr,
@@ -359,12 +361,15 @@ module pcc_fir_lane #(
   end
 
   // Port 0 arbitration: clearing, then updates, then register accesses
+  // Once a core reset is on its way, the clearing and the updates stop and a register access goes
+  // straight to the port, so that it is done before the lane enters reset, which undoes the rest.
   logic        axi_presented;
   logic        axi_data;
   logic        axi_read_presented;
   logic        axi_read_data;
   logic        axi_busy;
   logic        axi_conflict;
+  logic        axi_first;
   logic        axi_issue;
   logic        port_select;
   logic        port_write;
@@ -379,8 +384,9 @@ module pcc_fir_lane #(
 
   // Hold back a register write to the tap that port 1 reads in the same cycle
   assign axi_conflict = coef_we && coef_addr[4:0] == next_tap;
-  assign axi_issue = coef_req && !axi_busy && !clearing && !step_valid && !axi_conflict;
-  assign port_enable = clearing | step_valid | axi_issue;
+  assign axi_first = reset_pending || (!clearing && !step_valid);
+  assign axi_issue = coef_req && !axi_busy && !axi_conflict && axi_first;
+  assign port_enable = axi_issue || ((clearing || step_valid) && !reset_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -398,21 +404,21 @@ module pcc_fir_lane #(
   );
 
   always_ff @(posedge port_clk) begin
-    if (clearing) begin
-      port_write <= 1'b1;
-      port_mask <= 4'hf;
-      port_addr <= clear_addr;
-      port_data <= 32'd0;
-    end else if (step_valid) begin
-      port_write <= 1'b1;
-      port_mask <= 4'hf;
-      port_addr <= update_addr;
-      port_data <= {update_q, update_i};
-    end else begin
+    if (axi_first) begin
       port_write <= coef_we;
       port_mask <= coef_wmask;
       port_addr <= coef_addr;
       port_data <= coef_wdata;
+    end else if (clearing) begin
+      port_write <= 1'b1;
+      port_mask <= 4'hf;
+      port_addr <= clear_addr;
+      port_data <= 32'd0;
+    end else begin
+      port_write <= 1'b1;
+      port_mask <= 4'hf;
+      port_addr <= update_addr;
+      port_data <= {update_q, update_i};
     end
   end
 

@@ -9,15 +9,11 @@ module pcc_reset_copy (
 
   logic held_n;
 
-  // Assert with the reset pin, release one edge after the synchroniser
-  // The copy is a further stage of the synchroniser, so its release is a data path of one cycle from
+  // Assert and release one edge after the synchroniser's output
+  // The copy is a further stage of the synchroniser, so both edges are a data path of one cycle from
   // the synchroniser's last stage, which the layout's timing repair buffers like any other.
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      held_n <= 1'b0;
-    end else begin
-      held_n <= sync_n;
-    end
+  always_ff @(posedge clk) begin
+    held_n <= sync_n;
   end
 
   // Bypass in test so that the reset pin drives the flops directly

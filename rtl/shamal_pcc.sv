@@ -53,13 +53,16 @@ module shamal_pcc #(
   localparam int NUM_ENGINES = NUM_LANES / 4;
 
   // Reset copies
-  logic core_rst_sync_n;
+  logic core_late_n;
+  logic core_pending;
+  logic core_settled;
   logic regs_rst_n;
   logic axil_on_core_n;
   logic regs_link_rst_n;
   logic axil_rst_sync_n;
   logic axil_link_rst_n;
   logic core_up_axil_n;
+  logic core_hold;
   logic core_down;
 
   // Sequencer outputs
@@ -166,22 +169,24 @@ module shamal_pcc #(
   logic [31:0] resp_rdata;
   logic        irq_pending;
 
-  // Synchronise the core reset for the datapath
-  pcc_reset_sync #(.SYNC_ASSERT(1'b0)) u_core_reset (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_rst_sync_n)
+  // Synchronise the core reset for the core logic
+  // The AXI slave takes requests up to the second axil_clk edge after core_rst_n falls, which is the
+  // fourth core_clk edge at the latest. Once the fall is seen, a lane serves a coefficient access ahead
+  // of the clearing and the updates, so the access is done in its bank by the eighth edge and answered
+  // to the register file by the tenth, at which every unit's reset copy asserts. Only the stream
+  // handshakes close at once, through the stream gates below.
+  pcc_reset_late u_core_late (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .late_n   (core_late_n),
+    .pending  (core_pending),
+    .settled  (core_settled)
   );
 
-  // Synchronise the core reset for the register file
-  // The AXI slave takes requests up to the second axil_clk edge after core_rst_n falls, which is the
-  // fourth core_clk edge at the latest, so the register file, which serves them, enters reset only at the
-  // sixth. It drives the hand-off to the AXI domain, so its reset asserts and releases on core_clk edges
-  // only and the AXI side never captures a half-cleared answer.
-  pcc_reset_sync #(.LATE_ASSERT(1'b1)) u_regs_reset (
+  pcc_reset_copy u_regs_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
+    .sync_n    (core_late_n),
     .scan_mode (scan_mode),
     .rst_out_n (regs_rst_n)
   );
@@ -219,7 +224,14 @@ module shamal_pcc #(
     .rst_out_n (core_up_axil_n)
   );
 
-  assign core_down = !core_up_axil_n;
+  // Keep the slave closed while a core reset is on its way
+  // A core reset shorter than the minimum releases u_core_down before the reset copies assert, and a
+  // request taken then would meet a register file in reset.
+  always_ff @(posedge axil_clk) begin
+    core_hold <= core_pending;
+  end
+
+  assign core_down = !core_up_axil_n || core_hold;
 
   // Copies of the core reset by unit
   // Each unit takes its reset from a copy placed among its own registers, so that the release reaches
@@ -233,7 +245,7 @@ module shamal_pcc #(
   pcc_reset_copy u_sequencer_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .sync_n    (core_rst_sync_n),
+    .sync_n    (core_late_n),
     .scan_mode (scan_mode),
     .rst_out_n (sequencer_rst_n)
   );
@@ -241,7 +253,7 @@ module shamal_pcc #(
   pcc_reset_copy u_fine_delay_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .sync_n    (core_rst_sync_n),
+    .sync_n    (core_late_n),
     .scan_mode (scan_mode),
     .rst_out_n (fine_delay_rst_n)
   );
@@ -249,7 +261,7 @@ module shamal_pcc #(
   pcc_reset_copy u_canceller_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .sync_n    (core_rst_sync_n),
+    .sync_n    (core_late_n),
     .scan_mode (scan_mode),
     .rst_out_n (canceller_rst_n)
   );
@@ -257,10 +269,48 @@ module shamal_pcc #(
   pcc_reset_copy u_updater_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .sync_n    (core_rst_sync_n),
+    .sync_n    (core_late_n),
     .scan_mode (scan_mode),
     .rst_out_n (updater_rst_n)
   );
+
+  // Stream gates
+  // core_rst_n closes the stream handshakes at once, through a synchroniser by each stream edge, while
+  // the units run on until their copies assert. A gate opens once no low is left in u_core_late, well
+  // within the bank clearing, during which the units hold their own readies low. Each unit sees its
+  // streams through the gate, so the unit and the port agree on every transfer. The canceller closes its
+  // own handshakes, so that the late composite and cleaned sample inputs meet only their last gate.
+  logic ref_gate_n;
+  logic stream_gate_n;
+  logic ref_settled;
+  logic stream_settled;
+  logic ref_open;
+  logic stream_open;
+  logic fd_tready;
+
+  pcc_reset_sync #(.SYNC_ASSERT(1'b0)) u_ref_gate (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (ref_gate_n)
+  );
+
+  pcc_reset_sync #(.SYNC_ASSERT(1'b0)) u_stream_gate (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (stream_gate_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    ref_settled <= core_settled;
+    stream_settled <= core_settled;
+  end
+
+  assign ref_open = ref_gate_n && ref_settled;
+  assign stream_open = stream_gate_n && stream_settled;
+
+  assign s_axis_ref_tready = fd_tready && ref_open;
 
   // Sequencer
   pcc_sequencer u_sequencer (
@@ -287,8 +337,8 @@ module shamal_pcc #(
     .rst_n             (fine_delay_rst_n),
     .scan_en           (scan_en),
     .s_axis_ref_tdata  (s_axis_ref_tdata),
-    .s_axis_ref_tvalid (s_axis_ref_tvalid),
-    .s_axis_ref_tready (s_axis_ref_tready),
+    .s_axis_ref_tvalid (s_axis_ref_tvalid && ref_open),
+    .s_axis_ref_tready (fd_tready),
     .next_idx          (next_idx),
     .fd_ready          (fd_ready),
     .take              (take),
@@ -327,7 +377,7 @@ module shamal_pcc #(
     pcc_reset_copy u_lane_reset (
       .clk       (core_clk),
       .rst_in_n  (core_rst_n),
-      .sync_n    (core_rst_sync_n),
+      .sync_n    (core_late_n),
       .scan_mode (scan_mode),
       .rst_out_n (lane_rst_n)
     );
@@ -352,6 +402,7 @@ module shamal_pcc #(
       .delta_q          (lane_delta_q[l]),
       .clearing         (clearing),
       .clear_addr       (clear_addr),
+      .reset_pending    (core_pending),
       .coef_req         (coef_req[l]),
       .coef_we          (coef_we),
       .coef_addr        (coef_addr),
@@ -380,6 +431,7 @@ module shamal_pcc #(
     .m_axis_clean_tdata  (m_axis_clean_tdata),
     .m_axis_clean_tvalid (m_axis_clean_tvalid),
     .m_axis_clean_tready (m_axis_clean_tready),
+    .stream_open         (stream_open),
     .clearing            (clearing),
     .comp_accept         (comp_accept),
     .comp_i              (comp_i),
@@ -425,7 +477,7 @@ module shamal_pcc #(
     pcc_reset_copy u_engine_reset (
       .clk       (core_clk),
       .rst_in_n  (core_rst_n),
-      .sync_n    (core_rst_sync_n),
+      .sync_n    (core_late_n),
       .scan_mode (scan_mode),
       .rst_out_n (engine_rst_n)
     );
