@@ -76,10 +76,14 @@ set chains {}
 for {set k 0} {$k < $chain_count - 1} {incr k} {
   lappend chains [lrange $core_flops [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]
 }
-lappend chains [concat [lrange $core_flops [expr {($chain_count - 1) * $length}] end] $axil_flops]
 
-# Keep synchroniser first stages off the chain ends
-proc first_stage {inst} { regexp {sync[^/]*[./]stage\[?0\]?|sync[^/]*[./]stage_reg\[0\]} [$inst getName] }
+# Keep synchroniser first stages off the chain ends and off the lockup latch
+proc first_stage {inst} { regexp {\.stage\\?\[0\\?\]} [$inst getName] }
+set core_tail [lrange $core_flops [expr {($chain_count - 1) * $length}] end]
+if {[llength $axil_flops] > 0 && [first_stage [lindex $core_tail end]]} {
+  set core_tail [lreplace $core_tail end-1 end [lindex $core_tail end] [lindex $core_tail end-1]]
+}
+lappend chains [concat $core_tail $axil_flops]
 set chains [lmap chain $chains {
   if {[first_stage [lindex $chain end]]} {
     set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]

@@ -48,7 +48,8 @@ set reset_port_names {core_rst_n axil_rst_n}
 # behind a reset root with at least the least count of set and clear pins gets a buffer tree: leaves of
 # at most the given loads and span, and branches of at most the given fanout. Buffers are chosen by the
 # estimated load in pF, the smallest whose bound covers it.
-set reset_moved_synchronisers {}
+# The stream gates' synchronisers drive stream ports, so they stand by their loads at the stream edges.
+set reset_moved_synchronisers {u_ref_gate u_stream_gate}
 set reset_pins {RESET_B SET_B}
 set reset_trace_depth 5
 set reset_tree_min_loads 4
