@@ -24,6 +24,7 @@ ci-tests:
 	python3 tests/unit/run_unit.py lane --build $(CI_OUT)/unit
 	python3 tests/unit/run_unit.py canceller --build $(CI_OUT)/unit
 	python3 tests/unit/run_unit.py axil --build $(CI_OUT)/unit
+	python3 tests/unit/run_unit.py reset_window --build $(CI_OUT)/unit
 	@echo "ci: cancellation depth on the RTL"
 	python3 tests/bench/run_depth.py --build $(CI_OUT)/depth
 

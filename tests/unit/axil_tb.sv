@@ -76,6 +76,7 @@ module axil_tb;
   bit bad_ready_gate = 1'b0;
   bit bad_cut_okay = 1'b0;
   bit bad_no_strobe = 1'b0;
+  bit bad_no_hold = 1'b0;
 
   int errors = 0;
   int error_limit = 20;
@@ -106,7 +107,9 @@ module axil_tb;
   end
 
   // Reset synchronisers, wired as in the top
-  logic core_rst_sync_n;
+  logic core_late_n;
+  logic core_pending;
+  logic core_settled;
   logic regs_rst_n;
   logic axil_on_core_n;
   logic regs_link_rst_n;
@@ -116,10 +119,12 @@ module axil_tb;
   logic core_down;
   logic sequencer_rst_n;
 
-  pcc_reset_sync #(.SYNC_ASSERT(1'b0)) u_core_reset (
-    .clk (core_clk), .rst_in_n (core_rst_n), .scan_mode (1'b0), .rst_out_n (core_rst_sync_n));
-  pcc_reset_sync #(.LATE_ASSERT(1'b1)) u_regs_reset (
-    .clk (core_clk), .rst_in_n (core_rst_n), .scan_mode (1'b0), .rst_out_n (regs_rst_n));
+  pcc_reset_late u_core_late (
+    .clk (core_clk), .rst_in_n (core_rst_n), .late_n (core_late_n), .pending (core_pending),
+    .settled (core_settled));
+  pcc_reset_copy u_regs_reset (
+    .clk (core_clk), .rst_in_n (core_rst_n), .sync_n (core_late_n), .scan_mode (1'b0),
+    .rst_out_n (regs_rst_n));
   pcc_reset_sync #(.SYNC_ASSERT(1'b1)) u_axil_reset_core (
     .clk (core_clk), .rst_in_n (axil_rst_n), .scan_mode (1'b0), .rst_out_n (axil_on_core_n));
   pcc_reset_sync #(.SYNC_ASSERT(1'b0)) u_axil_reset (
@@ -129,11 +134,17 @@ module axil_tb;
   pcc_reset_sync #(.SYNC_ASSERT(1'b1)) u_core_down (
     .clk (axil_clk), .rst_in_n (core_rst_n), .scan_mode (1'b0), .rst_out_n (core_up_axil_n));
   pcc_reset_copy u_sequencer_reset (
-    .clk (core_clk), .rst_in_n (core_rst_n), .sync_n (core_rst_sync_n), .scan_mode (1'b0),
+    .clk (core_clk), .rst_in_n (core_rst_n), .sync_n (core_late_n), .scan_mode (1'b0),
     .rst_out_n (sequencer_rst_n));
 
   assign regs_link_rst_n = regs_rst_n & axil_on_core_n;
-  assign core_down = !core_up_axil_n;
+  logic core_hold;
+
+  always_ff @(posedge axil_clk) begin
+    core_hold <= core_pending;
+  end
+
+  assign core_down = !core_up_axil_n || (core_hold && !bad_no_hold);
 
   pcc_sequencer u_sequencer (
     .clk (core_clk), .rst_n (sequencer_rst_n), .fd_ready (1'b0), .comp_accept (1'b0),
@@ -897,6 +908,7 @@ module axil_tb;
   // Apply one reset case around one transfer
   // kind 0: core, 1: AXI, 2: both with the core released first, 3: both with AXI first.
   // transfer 0: write, 1: read, 2: write with the response held, 3: read with the response held.
+  // length: core_clk cycles of the reset.
   task automatic reset_case(int kind, int transfer, int offset, int length);
     logic [31:0] data;
     logic [1:0] resp;
@@ -929,13 +941,13 @@ module axil_tb;
         snapshot = core_state();
         fork
           begin
-            repeat (2 * length + 4) @(posedge core_clk);
+            repeat (length + 4) @(posedge core_clk);
             if (kind == 1 && core_state() != snapshot) begin
               window_changes++;
             end
           end
         join_none
-        #(length * 2 * CorePeriod);
+        #(length * CorePeriod);
         core_release_time = $realtime;
         if (kind == 2) begin
           core_rst_n = 1'b1;
@@ -960,10 +972,10 @@ module axil_tb;
     end
 
     // Access in the first cycle after the reset ends
-    // Below the minimum length the register file may not see a core reset.
+    // Below the minimum length the outcome is not specified, so MU may keep its value.
     if (kind == 1) begin
       expect_read(16'h0014, 32'h0000_1357, RespOkay, "MU kept through an AXI reset");
-    end else if (length < 4) begin
+    end else if (length < 8) begin
       axi_read(16'h0014, data, resp, done);
       if (!done || resp != RespOkay || (data != 32'h0000_0000 && data != 32'h0000_1357)) begin
         fail($sformatf("MU after a short core reset: read gave %h resp %0d done %0d", data, resp, done));
@@ -987,6 +999,7 @@ module axil_tb;
     bad_ready_gate = $test$plusargs("bad_ready_gate");
     bad_cut_okay = $test$plusargs("bad_cut_okay");
     bad_no_strobe = $test$plusargs("bad_no_strobe");
+    bad_no_hold = $test$plusargs("bad_no_hold");
     void'($value$plusargs("error_limit=%d", error_limit));
     if ($test$plusargs("trace")) begin
       $dumpfile("axil_tb.vcd");
@@ -1010,16 +1023,26 @@ module axil_tb;
       for (int transfer = 0; transfer < 4; transfer++) begin
         $display("axil_tb: reset kind %0d around transfer %0d", kind, transfer);
         for (int offset = 0; offset < 24; offset++) begin
-          reset_case(kind, transfer, offset, 4);
+          reset_case(kind, transfer, offset, 8);
         end
       end
     end
 
-    // Try short resets
-    $display("axil_tb: resets of 1 to 3 axil_clk cycles");
+    // Try resets of the minimum length and a few core_clk cycles more
+    $display("axil_tb: resets of 8 to 11 core_clk cycles");
     for (int kind = 0; kind < 4; kind++) begin
       for (int offset = 0; offset < 12; offset++) begin
-        reset_case(kind, offset % 4, offset, 1 + offset % 3);
+        reset_case(kind, offset % 4, offset, 8 + offset % 4);
+      end
+    end
+
+    // Try resets shorter than the minimum
+    // A core reset shorter than the minimum still reaches the register file, after the slave has let
+    // go of it, so the slave must stay closed until then.
+    $display("axil_tb: resets of 2, 4 and 6 core_clk cycles, below the minimum");
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        reset_case(kind, offset % 4, offset, 2 + 2 * (offset % 3));
       end
     end
 

@@ -50,6 +50,7 @@ module canceller_tb;
     .m_axis_clean_tdata  (clean_tdata),
     .m_axis_clean_tvalid (clean_tvalid),
     .m_axis_clean_tready (clean_tready),
+    .stream_open         (1'b1),
     .clearing            (clearing),
     .comp_accept         (comp_accept),
     .err_valid           (err_valid),

@@ -31,6 +31,7 @@ module lane_tb;
   logic [1:0]  delta_set;
   logic [16:0] delta_i;
   logic [16:0] delta_q;
+  logic        reset_pending;
   logic        coef_req [LANES];
   logic        coef_we;
   logic [7:0]  coef_addr;
@@ -67,6 +68,7 @@ module lane_tb;
       .delta_q          (delta_q),
       .clearing         (clearing),
       .clear_addr       (clear_addr),
+      .reset_pending    (reset_pending),
       .coef_req         (coef_req[l]),
       .coef_we          (coef_we),
       .coef_addr        (coef_addr),
@@ -143,6 +145,7 @@ module lane_tb;
   int          sweep_skip;
   int          sweep_slots_left;
   logic        sweep_active;
+  logic        whole_sweeps = 1'b0;
   int          quiet_cycles;
   logic [16:0] delta_pool [8];
 
@@ -305,7 +308,7 @@ module lane_tb;
           sweep_active = 1'b1;
           sweep_lane = $urandom_range(LANES - 1);
           sweep_set = blk_set;
-          sweep_skip = $urandom_range(9) == 0 ? $urandom_range(30) : -1;
+          sweep_skip = !whole_sweeps && $urandom_range(9) == 0 ? $urandom_range(30) : -1;
           send_delta(sweep_lane, sweep_set, 31);
         end
       end
@@ -424,17 +427,176 @@ module lane_tb;
     end
   endtask
 
+  // Look into a lane's port 0 and bank
+  function automatic logic lane_issue(input int l);
+    return l == 0 ? g_lane[0].u_lane.axi_issue : g_lane[1].u_lane.axi_issue;
+  endfunction
+
+  function automatic logic lane_conflict(input int l);
+    return l == 0 ? g_lane[0].u_lane.axi_conflict : g_lane[1].u_lane.axi_conflict;
+  endfunction
+
+  function automatic logic lane_step_valid(input int l);
+    return l == 0 ? g_lane[0].u_lane.step_valid : g_lane[1].u_lane.step_valid;
+  endfunction
+
+  function automatic logic [31:0] lane_port(input int l, output logic select, output logic write,
+                                            output logic [3:0] mask, output logic [7:0] addr);
+    if (l == 0) begin
+      select = g_lane[0].u_lane.port_select;
+      write = g_lane[0].u_lane.port_write;
+      mask = g_lane[0].u_lane.port_mask;
+      addr = g_lane[0].u_lane.port_addr;
+      return g_lane[0].u_lane.port_data;
+    end
+    select = g_lane[1].u_lane.port_select;
+    write = g_lane[1].u_lane.port_write;
+    mask = g_lane[1].u_lane.port_mask;
+    addr = g_lane[1].u_lane.port_addr;
+    return g_lane[1].u_lane.port_data;
+  endfunction
+
+  function automatic logic [31:0] bank_word(input int l, input logic [7:0] addr);
+    return l == 0 ? g_lane[0].u_lane.u_bank.u_macro.memory[addr] : g_lane[1].u_lane.u_bank.u_macro.memory[addr];
+  endfunction
+
+  // Access a lane while a core reset is pending, with port 0 busy with the clearing or a sweep
+  // The access must be issued at the first edge that sees coef_req, or the second when it writes the
+  // tap that port 1 reads, and be done in the bank at the edge after the issue.
+  int pending_checks = 0;
+  int pending_held_back = 0;
+
+  task automatic pending_access(input int l, input logic write, input logic [7:0] addr,
+                                input logic [31:0] data, input logic [3:0] mask, input string busy,
+                                input bit aim_conflict = 1'b0);
+    int issue_edge;
+    int waited;
+    logic held_back;
+    logic [31:0] word;
+    logic [31:0] want;
+    logic [31:0] rdata;
+    logic [31:0] seen_data;
+    logic [7:0] seen_addr;
+    logic [3:0] seen_mask;
+    logic seen_select;
+    logic seen_write;
+    string what;
+    string action;
+    pending_checks++;
+
+    // Offer the access and look at port 0 before the first edge
+    // An aimed write goes to the tap that port 1 reads at that edge, so it must be held back a cycle.
+    @(negedge clk);
+    if (aim_conflict) begin
+      addr[4:0] = 5'd30 - slot_cycle;
+    end
+    action = "read";
+    if (write) begin
+      action = "write";
+    end
+    what = $sformatf("lane %0d: coefficient %s of word %h with a core reset pending", l, action, addr);
+    coef_req[l] = 1'b1;
+    coef_we = write;
+    coef_addr = addr;
+    coef_wdata = data;
+    coef_wmask = mask;
+    #1;
+    if (busy == "clearing" ? !clearing : !lane_step_valid(l)) begin
+      $error("%s: port 0 not busy with the %s at the first edge", what, busy);
+      errors++;
+    end
+
+    // Find the issue edge
+    issue_edge = 0;
+    held_back = 1'b0;
+    for (int edges = 1; edges <= 2 && issue_edge == 0; edges++) begin
+      if (lane_issue(l)) begin
+        issue_edge = edges;
+      end else if (edges == 1 && lane_conflict(l)) begin
+        held_back = 1'b1;
+      end
+      @(negedge clk);
+      #1;
+    end
+    pending_held_back += int'(held_back);
+    if (aim_conflict && !held_back) begin
+      $error("%s: the write did not meet port 1's read of its tap", what);
+      errors++;
+    end
+    if (issue_edge == 0 || (issue_edge == 2 && !held_back)) begin
+      $error("%s: not issued ahead of the %s (issue edge %0d)", what, busy, issue_edge);
+      errors++;
+    end else begin
+      // Check what port 0 presents to the bank at the next edge
+      seen_data = lane_port(l, seen_select, seen_write, seen_mask, seen_addr);
+      if (!seen_select || seen_write != write || seen_addr != addr ||
+          (write && (seen_mask != mask || seen_data != data))) begin
+        $error("%s: port 0 presents select %b write %b word %h mask %h data %h", what, seen_select,
+               seen_write, seen_addr, seen_mask, seen_data);
+        errors++;
+      end
+
+      // Check the bank after its edge
+      word = bank_word(l, addr);
+      @(negedge clk);
+      #1;
+      want = word;
+      if (write) begin
+        for (int b = 0; b < 4; b++) begin
+          if (mask[b]) begin
+            want[8*b +: 8] = data[8*b +: 8];
+          end
+        end
+      end
+      if (bank_word(l, addr) != want) begin
+        $error("%s: not done in the bank at edge %0d, word reads %h, expected %h", what, issue_edge + 1,
+               bank_word(l, addr), want);
+        errors++;
+      end
+    end
+
+    // Wait for the acknowledge
+    waited = 0;
+    while (!coef_ack[l] && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    rdata = coef_rdata[l];
+    coef_req[l] = 1'b0;
+    if (!coef_ack[l]) begin
+      $error("%s: no coef_ack", what);
+      errors++;
+    end else if (!write && issue_edge != 0 && rdata != want) begin
+      $error("%s: reads %h, the bank held %h", what, rdata, want);
+      errors++;
+    end
+  endtask
+
+  // Assert the core reset that was pending
+  task automatic pending_reset_ends();
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_pending = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    wait (!clearing);
+    repeat (4) @(posedge clk);
+  endtask
+
   // Stimulus
   initial begin
     logic [31:0] rdata;
     logic bad_delta;
     logic bad_order;
+    logic bad_pending;
     bad_delta = $test$plusargs("bad_delta");
     bad_order = $test$plusargs("bad_order");
+    bad_pending = $test$plusargs("bad_pending");
     if ($test$plusargs("trace")) begin
       $dumpfile("lane_tb.vcd");
       $dumpvars(0, lane_tb);
     end
+    reset_pending = 1'b0;
     coef_req[0] = 1'b0;
     coef_req[1] = 1'b0;
     coef_we = 1'b0;
@@ -564,13 +726,62 @@ module lane_tb;
     take_percent = 0;
     repeat (3 * 32) @(posedge clk);
 
+    // The pending reset clears the banks, so the bank model stays valid
+    $display("lane_tb: coefficient accesses ahead of the clearing while a core reset is pending");
+    if (bad_pending) begin
+      $display("lane_tb: leaving reset_pending low, the check must fail");
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (40) @(negedge clk);
+    reset_pending = !bad_pending;
+    pending_access(0, 1'b1, 8'h00, 32'h0000_4000, 4'hf, "clearing");
+    pending_access(1, 1'b0, 8'hf3, 32'd0, 4'h0, "clearing");
+    pending_access(1, 1'b1, 8'h21, 32'h1234_5678, 4'h6, "clearing");
+    pending_access(0, 1'b1, 8'h40, 32'hCAFE_F00D, 4'hf, "clearing", 1'b1);
+    pending_reset_ends();
+    coef_check(0, 8'h00);
+    coef_check(1, 8'h21);
+
+    $display("lane_tb: coefficient accesses ahead of update sweeps while a core reset is pending");
+    whole_sweeps = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      logic [7:0] addr;
+      for (int l = 0; l < LANES; l++) begin
+        load_page(l, 2'd0, 1'b0);
+      end
+      take_percent = 85;
+      sweep_slots_left = 8;
+      wait (sweep_active && slot_cycle == 5'd4 + 5'(4 * k));
+      reset_pending = !bad_pending;
+      lane = sweep_lane;
+      addr = 8'($urandom);
+      if (k % 2 == 0) begin
+        pending_access(lane, 1'b1, addr, $urandom, 4'hf, "update sweep");
+      end else begin
+        pending_access(lane, 1'b0, addr, 32'd0, 4'h0, "update sweep");
+      end
+      sweep_slots_left = 0;
+      take_percent = 0;
+      pending_reset_ends();
+      coef_check(lane, addr);
+    end
+    whole_sweeps = 1'b0;
+    if (pending_checks != 8) begin
+      $error("lane_tb: %0d accesses with a core reset pending, expected 8", pending_checks);
+      errors++;
+    end
+
     if (psum_checks < 500 || flips < 10 || update_writes < 500) begin
       $error("lane_tb: too little coverage: %0d sums, %0d swaps, %0d update writes", psum_checks,
              flips, update_writes);
       errors++;
     end
-    $display("lane_tb: %0d sums, %0d reads, %0d update writes, %0d page swaps checked",
-             psum_checks, read_checks, update_writes, flips);
+    $display("lane_tb: %0d sums, %0d reads, %0d update writes, %0d page swaps, %0d accesses with a reset pending (%0d held back) checked",
+             psum_checks, read_checks, update_writes, flips, pending_checks, pending_held_back);
     if (errors == 0) begin
       $display("lane_tb: PASS");
     end else begin

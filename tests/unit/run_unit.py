@@ -2,12 +2,16 @@
 """Build and run the unit testbenches in Verilator."""
 
 import argparse
+import json
 import pathlib
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 MODELS = ROOT / "tests" / "unit" / "models"
+
+# The whole RTL as the design description lists it
+DESIGN_FILES = json.loads((ROOT / "design.json").read_text())["files"]
 
 # Sources of each bench, after the bench itself
 BENCHES = {
@@ -31,16 +35,26 @@ BENCHES = {
         "rtl/pcc_axil_slave.sv",
         "rtl/pcc_regs.sv",
         "rtl/pcc_reset_sync.sv",
+        "rtl/pcc_reset_late.sv",
         "rtl/pcc_reset_copy.sv",
         "rtl/pcc_sequencer.sv",
         "rtl/pcc_clock_gate.sv",
         "tests/unit/models/sky130_fd_sc_hd__sdlclkp_2.sv",
     ],
+    "reset_window": DESIGN_FILES + [
+        "tests/unit/models/sky130_fd_sc_hd__sdlclkp_2.sv",
+        "tests/unit/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+        "tests/unit/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
+    ],
 }
 
 # Runs that must fail, with the message that shows the check caught the fault
 NEGATIVE = {
-    "lane": [("+bad_delta", "delta for tap"), ("+bad_order", "fetch of tap")],
+    "lane": [
+        ("+bad_delta", "delta for tap"),
+        ("+bad_order", "fetch of tap"),
+        ("+bad_pending", "not issued ahead of the clearing"),
+    ],
     "canceller": [
         ("+bad_round", "cleaned sample"),
         ("+bad_pointer", "estimate queue pointer at 3"),
@@ -52,6 +66,11 @@ NEGATIVE = {
         ("+bad_ready_gate", "ready high at axil_clk edge 3"),
         ("+bad_cut_okay", "cut short by the core reset got 0"),
         ("+bad_no_strobe", "write with no strobe to 000c: delay_wr pulsed"),
+        ("+bad_no_hold", "with the register file in reset"),
+    ],
+    "reset_window": [
+        ("+bad_lane_reset", "lane 0 is in reset before the access was done in its bank"),
+        ("+bad_read_reset", "the sequencer gives the STATUS value with its reset asserted"),
     ],
 }
 
