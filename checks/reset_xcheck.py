@@ -24,27 +24,35 @@ BENCH_DUT = "dut"
 
 # Reset of every unit, as the specification's section on clocks, resets and modes gives it
 # Each row names a unit instance (a pattern), a reset input of that unit, the reset pins that assert it
-# and whether it is asserted at once or only on clock edges within the minimum reset length.
+# and when: at once, on clock edges within the minimum reset length, or late, at the tenth core_clk edge
+# after the fall. A reset input that two pins assert at different times takes a row for each.
 RESETS = [
-    (r"u_sequencer", "rst_n", "core", "at once"),
-    (r"u_fine_delay", "rst_n", "core", "at once"),
-    (r"g_lane\[\d+\]\.u_lane", "rst_n", "core", "at once"),
-    (r"u_canceller", "rst_n", "core", "at once"),
-    (r"g_engine\[\d+\]\.u_engine", "rst_n", "core", "at once"),
-    (r"u_updater", "rst_n", "core", "at once"),
-    (r"u_power", "rst_n", "core", "at once"),
-    (r"", "canceller_rst_n", "core", "at once"),
-    (r"(u_sequencer|u_fine_delay|u_canceller|u_updater)_reset", "rst_in_n", "core", "at once"),
-    (r"g_lane\[\d+\]\.u_lane_reset", "rst_in_n", "core", "at once"),
-    (r"g_engine\[\d+\]\.u_engine_reset", "rst_in_n", "core", "at once"),
-    (r"u_core_reset", "rst_in_n", "core", "at once"),
+    (r"u_ref_gate", "rst_in_n", "core", "at once"),
+    (r"u_stream_gate", "rst_in_n", "core", "at once"),
+    (r"", "canceller_rst_n", "core", "late"),
+    (r"u_sequencer", "rst_n", "core", "late"),
+    (r"u_fine_delay", "rst_n", "core", "late"),
+    (r"g_lane\[\d+\]\.u_lane", "rst_n", "core", "late"),
+    (r"u_canceller", "rst_n", "core", "late"),
+    (r"g_engine\[\d+\]\.u_engine", "rst_n", "core", "late"),
+    (r"u_updater", "rst_n", "core", "late"),
+    (r"u_power", "rst_n", "core", "late"),
     (r"u_axil_reset", "rst_in_n", "axil", "at once"),
     (r"u_axil_slave", "axil_rst_n", "axil", "at once"),
     (r"u_axil_slave", "link_rst_n", "axil", "on edges"),
-    (r"u_regs", "rst_n", "core", "on edges"),
-    (r"u_regs", "link_rst_n", "either", "on edges"),
+    (r"u_regs", "rst_n", "core", "late"),
+    (r"u_regs", "link_rst_n", "core", "late"),
+    (r"u_regs", "link_rst_n", "axil", "on edges"),
 ]
 PINS = {"core": "core", "axil": "axil", "either": "(core || axil)"}
+
+# Moments of the bench at which each kind of reset holds its flops at their reset values
+# Every flop with a reset must also be known once its reset is released.
+MOMENTS = {
+    "at once": "moment != LATE",
+    "on edges": "(moment == HELD || moment == RELEASED)",
+    "late": "(moment == LATE || moment == RELEASED)",
+}
 
 
 def find_flops(check, sources, top, work, timeout, resets):
@@ -113,8 +121,9 @@ def find_flops(check, sources, top, work, timeout, resets):
         if polarity != 0 or not matches:
             raise CheckError(f"{path}: reset {names.get(reset_bits[0], reset_bits)} is not one that the "
                              f"specification names for unit '{unit or 'top'}'")
-        _, reset_input, pins, assertion = matches[0]
-        flops.append((unit, reset_input, pins, assertion, path, value))
+        reset_input = matches[0][1]
+        timings = [(row[2], row[3]) for row in matches if row[1] == reset_input]
+        flops.append((unit, reset_input, timings, path, value))
     return flops, tied
 
 
@@ -127,7 +136,8 @@ def write_flop_checks(path, flops):
         "",
         "  localparam int ASSERTED = 0;",
         "  localparam int HELD = 1;",
-        "  localparam int RELEASED = 2;",
+        "  localparam int LATE = 2;",
+        "  localparam int RELEASED = 3;",
         "",
         "  int compared = 0;",
         "  int faults = 0;",
@@ -145,11 +155,12 @@ def write_flop_checks(path, flops):
         "    int previous = compared;",
     ]
     groups = {}
-    for unit, reset_input, pins, assertion, flop, value in flops:
-        groups.setdefault((unit, reset_input, pins, assertion), []).append((flop, value))
-    for (unit, reset_input, pins, assertion), members in groups.items():
-        condition = PINS[pins] if assertion == "at once" else f"{PINS[pins]} && moment != ASSERTED"
-        lines += ["", f"    // {unit or 'top'}, {reset_input}, {pins}, {assertion}", f"    if ({condition}) begin"]
+    for unit, reset_input, timings, flop, value in flops:
+        groups.setdefault((unit, reset_input, tuple(timings)), []).append((flop, value))
+    for (unit, reset_input, timings), members in groups.items():
+        condition = " || ".join(f"({PINS[pins]} && {MOMENTS[assertion]})" for pins, assertion in timings)
+        kinds = ", ".join(f"{pins} {assertion}" for pins, assertion in timings)
+        lines += ["", f"    // {unit or 'top'}, {reset_input}, {kinds}", f"    if ({condition}) begin"]
         for flop, value in members:
             lines.append(f"      compare(\"{flop}\", {BENCH_TOP}.{BENCH_DUT}.{flop}, {len(value)}'b{value}, moment, phase);")
         lines.append("    end")
@@ -165,7 +176,8 @@ def main():
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design description (default design.json)")
     parser.add_argument("--sources", nargs="*", help="design sources (default: the design description's RTL)")
     parser.add_argument("--unit", action="append", default=[],
-                        help="a further unit as PATTERN=INPUT,PINS,ASSERTION, for a configuration that adds one")
+                        help="a further unit as PATTERN=INPUT,PINS,ASSERTION, for a configuration that adds one "
+                             "(ASSERTION is at once, on edges or late)")
     parser.add_argument("--bench", default=BENCH)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "reset_xcheck"))
     parser.add_argument("--timeout", type=int, default=900)
@@ -182,7 +194,7 @@ def main():
         for text in args.unit:
             pattern, _, fields = text.partition("=")
             row = tuple(field.strip() for field in fields.split(","))
-            if not pattern or len(row) != 3 or row[1] not in PINS or row[2] not in ("at once", "on edges"):
+            if not pattern or len(row) != 3 or row[1] not in PINS or row[2] not in MOMENTS:
                 raise CheckError(f"--unit {text!r} is not PATTERN=INPUT,PINS,ASSERTION")
             resets.append((pattern,) + row)
             check.log(f"unit {pattern} added, reset input {row[0]} from {row[1]}, {row[2]}")
@@ -193,11 +205,12 @@ def main():
         # List the reset flops and write their comparisons
         flops, tied = find_flops(check, design_files, design["top"], args.work, args.timeout, resets)
         units = {}
-        for unit, reset_input, pins, assertion, _, _ in flops:
+        for unit, reset_input, _, _, _ in flops:
             units.setdefault(unit or "top", set()).add(reset_input)
-        check.log(f"{len(flops)} flops with a reset in {len(units)} units and reset copies")
+        check.log(f"{len(flops)} flops with a reset in {len(units)} units")
         missing = [row[0] or "top" for row in resets
-                   if not any(re.fullmatch(row[0], unit) and reset_input == row[1] for unit, reset_input, *_ in flops)]
+                   if not any(re.fullmatch(row[0], unit) and reset_input == row[1] and tuple(row[2:]) in timings
+                              for unit, reset_input, timings, _, _ in flops)]
         if missing:
             raise CheckError(f"no flop with the reset that the specification gives in: {', '.join(missing)}")
         flop_checks = os.path.join(args.work, "reset_xcheck_flops.sv")
@@ -228,7 +241,7 @@ def main():
             faults.append(f"unknown control outputs: {', '.join(unknown)}")
         by_unit = {}
         for flop, phase in re.findall(r"^FLOP (\S+) is \S+, reset value \S+, (.*)$", output, re.M):
-            unit = next((unit for unit, _, _, _, path, _ in flops if path == flop), "")
+            unit = next((unit for unit, _, _, path, _ in flops if path == flop), "")
             by_unit.setdefault(unit or "top", []).append((flop, phase))
         for unit, found in by_unit.items():
             first_flop, first_phase = found[0]

@@ -4,6 +4,7 @@ module reset_xcheck_tb;
 
   localparam real CORE_HALF_NS = 4.7165;
   localparam int RESET_CORE_CYCLES = 8;
+  localparam int LATE_CORE_EDGES = 10;
   localparam int SETTLE_CYCLES = 40;
   localparam int RELEASE_CORE_CYCLES = 6;
 
@@ -145,6 +146,11 @@ module reset_xcheck_tb;
     phase = name;
     if (core) core_rst_n = 1'b0;
     if (axil) axil_rst_n = 1'b0;
+    if (core) begin
+      fork
+        late(core, axil, name);
+      join_none
+    end
     #1ns;
     flops.check(core, axil, flops.ASSERTED, {name, ", 1 ns after assertion"});
     repeat (RESET_CORE_CYCLES) @(negedge core_clk);
@@ -155,6 +161,15 @@ module reset_xcheck_tb;
     fork
       settle(core, axil, name);
     join_none
+  endtask
+
+  // Look at the units that enter a core reset late while their copies are asserted
+  // With a reset of the minimum length the copies assert at the tenth core_clk edge after the fall, after
+  // core_rst_n has risen, and release at the next edge, so the units hold their reset values only in the
+  // cycle between those two edges.
+  task automatic late(bit core, bit axil, string name);
+    repeat (LATE_CORE_EDGES) @(negedge core_clk);
+    flops.check(core, axil, flops.LATE, {name, ", tenth edge after the fall"});
   endtask
 
   // Look at the reset flops again once every copy and synchroniser has released
@@ -186,13 +201,21 @@ module reset_xcheck_tb;
     flops.check(1'b1, 1'b1, flops.ASSERTED, "power-up, clocks stopped");
 
     // Hold both resets for their minimum length with the clocks running
+    // The design's assertions stay off until the unit copies first assert, because until then their
+    // disable condition is unknown.
+    $assertoff(0, dut);
     clocks_on = 1'b1;
+    fork
+      begin
+        late(1'b1, 1'b1, "power-up");
+        $asserton(0, dut);
+      end
+    join_none
     $display("reset xcheck: both resets low for %0d core cycles", RESET_CORE_CYCLES);
     repeat (RESET_CORE_CYCLES) @(negedge core_clk);
     checking = 1'b1;
     phase = "both resets, end of minimum length";
     flops.check(1'b1, 1'b1, flops.HELD, "power-up, end of minimum length");
-    @(negedge core_clk);
     core_rst_n = 1'b1;
     axil_rst_n = 1'b1;
     phase = "after both resets";

@@ -37,22 +37,27 @@ module canceller_env (
   output logic [7:0]   clear_addr
 );
 
-  // Reset synchroniser and the copies of the sequencer and the canceller, connected as in shamal_pcc
-  logic core_rst_sync_n;
+  // Late reset, the copies of the sequencer and the canceller, and the stream gate, connected as in shamal_pcc
+  logic core_late_n;
+  logic core_settled;
   logic sequencer_rst_n;
   logic canceller_rst_n;
+  logic stream_gate_n;
+  logic stream_settled;
+  logic stream_open;
 
-  pcc_reset_sync #(.SYNC_ASSERT(1'b0)) u_core_reset (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_rst_sync_n)
+  pcc_reset_late u_core_late (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .late_n   (core_late_n),
+    .pending  (),
+    .settled  (core_settled)
   );
 
   pcc_reset_copy u_sequencer_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .sync_n    (core_rst_sync_n),
+    .sync_n    (core_late_n),
     .scan_mode (scan_mode),
     .rst_out_n (sequencer_rst_n)
   );
@@ -60,10 +65,23 @@ module canceller_env (
   pcc_reset_copy u_canceller_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .sync_n    (core_rst_sync_n),
+    .sync_n    (core_late_n),
     .scan_mode (scan_mode),
     .rst_out_n (canceller_rst_n)
   );
+
+  pcc_reset_sync #(.SYNC_ASSERT(1'b0)) u_stream_gate (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (stream_gate_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    stream_settled <= core_settled;
+  end
+
+  assign stream_open = stream_gate_n && stream_settled;
 
   // Sequencer, which holds the streams off while the banks are cleared
   pcc_sequencer u_sequencer (
@@ -98,6 +116,7 @@ module canceller_env (
     .m_axis_clean_tdata  (m_axis_clean_tdata),
     .m_axis_clean_tvalid (m_axis_clean_tvalid),
     .m_axis_clean_tready (m_axis_clean_tready),
+    .stream_open         (stream_open),
     .clearing            (clearing),
     .comp_accept         (comp_accept),
     .err_valid           (err_valid),

@@ -3,6 +3,7 @@
 module engine_env (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_late_n,
   input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        fd_ready,
@@ -36,22 +37,16 @@ module engine_env (
   output logic [7:0]  clear_addr
 );
 
-  // Reset synchroniser and the copies of the sequencer and engine 1, connected as in shamal_pcc
-  logic core_rst_sync_n;
+  // Reset copies of the sequencer and engine 1, connected to them as in shamal_pcc
+  // The copies load the late reset from a free input, which covers every sequence that u_core_late can
+  // give. With u_core_late itself in the environment the search ends undecided within its limit.
   logic sequencer_rst_n;
   logic engine_rst_n;
-
-  pcc_reset_sync #(.SYNC_ASSERT(1'b0)) u_core_reset (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_rst_sync_n)
-  );
 
   pcc_reset_copy u_sequencer_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .sync_n    (core_rst_sync_n),
+    .sync_n    (core_late_n),
     .scan_mode (scan_mode),
     .rst_out_n (sequencer_rst_n)
   );
@@ -59,7 +54,7 @@ module engine_env (
   pcc_reset_copy u_engine_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .sync_n    (core_rst_sync_n),
+    .sync_n    (core_late_n),
     .scan_mode (scan_mode),
     .rst_out_n (engine_rst_n)
   );
