@@ -287,14 +287,15 @@ module pcc_canceller #(
   logic        accept;
   logic        comp_valid;
   logic        comp_clk;
-  logic        comp_ready;
+  logic        comp_open;
   logic        clean_valid;
 
-  // Close both handshakes at the stream gate, which clears at once, so the port and this unit agree
-  assign s_axis_comp_tready = comp_ready && stream_open;
+  // Close both handshakes at the stream gate, which clears at once, so the ports and this unit agree
+  // The top closes s_axis_comp_tready at its port with the same gate.
+  assign comp_open = s_axis_comp_tready && stream_open;
   assign m_axis_clean_tvalid = clean_valid && stream_open;
 
-  assign accept = s_axis_comp_tvalid & s_axis_comp_tready;
+  assign accept = s_axis_comp_tvalid & comp_open;
 
   pcc_clock_gate u_comp_gate (
     .clk         (clk),
@@ -387,11 +388,11 @@ module pcc_canceller #(
   // Register tready; the stream inputs arrive late in the cycle, so each meets only the last gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      comp_ready <= 1'b0;
+      s_axis_comp_tready <= 1'b0;
       gap <= 6'd32;
     end else begin
-      comp_ready <= ready_base && !accept &&
-                    !(m_axis_clean_tvalid && !m_axis_clean_tready);
+      s_axis_comp_tready <= ready_base && !accept &&
+                            !(m_axis_clean_tvalid && !m_axis_clean_tready);
       if (accept) begin
         gap <= 6'd1;
       end else if (gap != 6'd32) begin

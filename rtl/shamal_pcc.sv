@@ -278,7 +278,7 @@ module shamal_pcc #(
   // core_rst_n closes the stream handshakes at once, through a synchroniser by each stream edge, while
   // the units run on until their copies assert. A gate opens once no low is left in u_core_late, well
   // within the bank clearing, during which the units hold their own readies low. Each unit sees its
-  // streams through the gate, so the unit and the port agree on every transfer. The canceller closes its
+  // streams through the gate, so the unit and the port agree on every transfer. The canceller gates its
   // own handshakes, so that the late composite and cleaned sample inputs meet only their last gate.
   logic ref_gate_n;
   logic stream_gate_n;
@@ -287,6 +287,7 @@ module shamal_pcc #(
   logic ref_open;
   logic stream_open;
   logic fd_tready;
+  logic comp_tready;
 
   pcc_reset_sync #(.SYNC_ASSERT(1'b0)) u_ref_gate (
     .clk       (core_clk),
@@ -311,6 +312,7 @@ module shamal_pcc #(
   assign stream_open = stream_gate_n && stream_settled;
 
   assign s_axis_ref_tready = fd_tready && ref_open;
+  assign s_axis_comp_tready = comp_tready && stream_open;
 
   // Sequencer
   pcc_sequencer u_sequencer (
@@ -427,7 +429,7 @@ module shamal_pcc #(
     .psum_q_all          (psum_q_all),
     .s_axis_comp_tdata   (s_axis_comp_tdata),
     .s_axis_comp_tvalid  (s_axis_comp_tvalid),
-    .s_axis_comp_tready  (s_axis_comp_tready),
+    .s_axis_comp_tready  (comp_tready),
     .m_axis_clean_tdata  (m_axis_clean_tdata),
     .m_axis_clean_tvalid (m_axis_clean_tvalid),
     .m_axis_clean_tready (m_axis_clean_tready),
