@@ -3,6 +3,9 @@
 module canceller_env (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  // The late core reset and its settled flag, free: the proof covers every sequence that u_core_late gives
+  input  logic         core_late_n,
+  input  logic         core_settled,
   input  logic         scan_mode,
   input  logic         scan_en,
   input  logic         fd_ready,
@@ -37,22 +40,12 @@ module canceller_env (
   output logic [7:0]   clear_addr
 );
 
-  // Late reset, the copies of the sequencer and the canceller, and the stream gate, connected as in shamal_pcc
-  logic core_late_n;
-  logic core_settled;
+  // Copies of the sequencer and the canceller, and the stream gate, connected as in shamal_pcc
   logic sequencer_rst_n;
   logic canceller_rst_n;
   logic stream_gate_n;
   logic stream_settled;
   logic stream_open;
-
-  pcc_reset_late u_core_late (
-    .clk      (core_clk),
-    .rst_in_n (core_rst_n),
-    .late_n   (core_late_n),
-    .pending  (),
-    .settled  (core_settled)
-  );
 
   pcc_reset_copy u_sequencer_reset (
     .clk       (core_clk),
