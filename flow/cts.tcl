@@ -61,7 +61,7 @@ estimate_parasitics -placement
 report_clock_skew > $results/4_cts_skew_before.txt
 
 # Repair behind the tree
-repair_design_with_scan_enable
+repair_design_with_test_ports
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -119,7 +119,7 @@ repair_design
 repair_timing -setup -skip_pin_swap
 legalise $block second
 estimate_parasitics -placement
-repair_design_with_scan_enable
+repair_design_with_test_ports
 legalise $block final
 check_placement -verbose
 write_db $results/3_place.odb

@@ -29,7 +29,7 @@ source flow/report.tcl
 # Repair on the global routes
 # Wires that go round crowded places are longer than placement foresaw, so drivers are sized and long
 # nets buffered again, and hold is repaired on the routes' parasitics before the design is routed afresh.
-repair_design_with_scan_enable
+repair_design_with_test_ports
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -44,11 +44,12 @@ source $platform/setRC.tcl
 source flow/wire_rc.tcl
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
 
-# Repair with the scan enable's own net
-# The functional constraints hold scan_en at 0, which hides the slew of its net from repair, while sign-off
-# holds every pin to the slew limit (run 36: 35 scan enable pins of clock gates up to 1.571 ns at ss).
-proc repair_design_with_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
+# Repair with the test ports' own nets
+# The functional constraints hold scan_en and scan_mode at 0, which hides the slew of their nets from repair,
+# while sign-off holds every pin to the slew limit (run 36: 35 scan enable pins of clock gates up to
+# 1.571 ns at ss; run 46: the reset copies' test bypass selects up to 2.306 ns).
+proc repair_design_with_test_ports {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
