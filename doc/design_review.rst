@@ -122,8 +122,8 @@ Bench runs are named by their ``+test=`` argument (see
        data, so part of a hand-off could be captured.
      - major
      - Resets that reach the hand-off registers and the ready outputs are
-       asserted and released on the using clock. The register file enters
-       a core reset only after the slave has stopped taking requests.
+       asserted and released on the using clock. The core logic enters a
+       core reset only once every request that the slave took is done.
      - ``resets`` (each core cycle of a transfer)
    * - DR-14
      - A core-only reset withdrew a B or R response already offered.

@@ -210,8 +210,8 @@ interface*, section Resets.
      - the slave raises its ready at the third rising edge of
        ``axil_clk``
 
-Both clocks must run while a reset is low, because some of the block's
-reset copies assert on a clock edge. The minimum length covers the
+Both clocks must run while a reset is low, because the block's reset
+copies assert on a clock edge. The minimum length covers the
 two-stage synchronisers on the slower clock and the hand-off registers
 behind them.
 
@@ -797,8 +797,9 @@ function but for three mends:
   ``axil_clk`` after ``core_rst_n`` falls, so a master that decides on a
   ready before its edge agrees with the slave on every handshake. A
   request taken at the first two edges gets SLVERR unless it was answered
-  first, and the register file enters the reset only at the sixth
-  ``core_clk`` edge.
+  first. The core logic enters the reset only at the tenth ``core_clk``
+  edge, once such a request is done, and the stream handshakes close at
+  once.
 * ``LATE_COUNT`` and ``IRQ_STATUS.late`` count a composite only when it
   waits for its estimate and for nothing else, so back-to-back composites
   with the reference ahead do not count as late.
@@ -832,15 +833,16 @@ Each unit's reset copy now stands among its loads, and drives them
 through a buffer tree that the layout flow builds from their places
 (specification, section Reset distribution). Release 1.0's path from the
 register file's synchroniser to its registers ran through about thirty
-buffers with 1.7 ns of recovery slack. In run 39, on the flow's
-extraction, the worst recovery slack of a reset copy is 5.475 ns
-(``u_updater_reset``, 4 buffers) at ss and the worst removal slack
-0.165 ns at ff (engine 1's copy). The register file's synchroniser
-``u_regs_reset`` has 6.260 ns of recovery through 5 buffers. The reset
-ports' own bound of one period holds with 3.980 ns (``core_rst_n``) and
-6.720 ns (``axil_rst_n``) to spare. A core reset must still be held low
-for 8 ``core_clk`` cycles, which also covers the register file's
-synchroniser, since it passes on only a reset of at least four.
+buffers with 1.7 ns of recovery slack. In run 47, on the flow's
+extraction, the worst recovery slack of a reset copy is 5.006 ns
+(``u_updater_reset``, 5 buffers) at ss and the worst removal slack
+0.204 ns at ff (lane 1's copy). The register file's copy
+``u_regs_reset`` has 5.551 ns of recovery through 4 buffers. The reset
+ports' own bound of one period holds with 4.307 ns (``core_rst_n``) and
+6.348 ns (``axil_rst_n``) to spare. A core reset must still be held low
+for 8 ``core_clk`` cycles. The copies assert at the tenth edge after the
+fall, so after a shorter low they release later than the third edge after
+the rise, and the streams start later than the release table gives.
 
 Spare cells
 ~~~~~~~~~~~

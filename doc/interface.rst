@@ -585,16 +585,16 @@ Resets
 ------
 
 ``core_rst_n`` resets the core domain and ``axil_rst_n`` the AXI domain.
-Both are active low and asserted asynchronously, and the block releases
-them through its own two-stage synchronisers on each clock that uses them.
-Hold each reset low for at least 4 cycles of ``axil_clk`` (8 of
-``core_clk``, 75.5 ns), with both clocks running, because some of the
-reset copies assert on a clock edge. You may reset either domain alone,
-at any time, or both together and release them in either order. No port
-accepts a transfer while the logic behind it is in reset, with one
-exception: a coefficient access taken at the first or second rising edge
-of ``axil_clk`` after ``core_rst_n`` falls meets lanes that are already in
-reset, and ends with SLVERR.
+Both are active low and asynchronous, and the block releases them through
+its own two-stage synchronisers on each clock that uses them. A core reset
+closes the stream handshakes at once, and the core logic enters it at the
+tenth ``core_clk`` edge after ``core_rst_n`` falls, once every AXI request
+that the slave has taken is done. Hold each reset low for at least 4
+cycles of ``axil_clk`` (8 of ``core_clk``, 75.5 ns), with both clocks
+running, because the reset copies assert on a clock edge. You may reset
+either domain alone, at any time, or both together and release them in
+either order. No port accepts a transfer while the logic behind it is in
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -617,10 +617,9 @@ reset, and ends with SLVERR.
      - kept
    * - ``awready``, ``wready``, ``arready``
      - low from the third rising edge of ``axil_clk`` after ``core_rst_n``
-       falls. A request taken at the first or second edge gets SLVERR, or
-       its normal response if it was answered before the second edge. A
-       register read answered so can return the reset value of a unit
-       that is already in reset
+       falls. A request taken at the first or second edge is done in full
+       before the core logic enters the reset, and gets SLVERR, or its
+       normal response if it was answered before the second edge
      - low at once
    * - ``bvalid`` or ``rvalid`` already offered
      - held with its response and data until taken

@@ -805,38 +805,49 @@ registers that carry data between the two domains, and the logic that
 drives them, take a reset whose assertion and release are both
 synchronised on their own clock.
 
-The register file serves every AXI request, so it must not enter a core
-reset while the slave can still take one. The last such handshake is at
-the fourth ``core_clk`` edge after ``core_rst_n`` falls. The register
-file's synchroniser, ``u_regs_reset``, therefore asserts at the sixth
-``core_clk`` edge after ``core_rst_n`` falls, once its fifth stage has seen
-the reset, and releases at the third edge after ``core_rst_n`` rises.
+A request that the slave takes must be done before the logic that serves
+it enters the core reset. The last such handshake is at the fourth
+``core_clk`` edge after ``core_rst_n`` falls. ``core_rst_n`` therefore
+enters the core domain through ``u_core_late``, a ``pcc_reset_late``: a
+two-stage synchroniser followed by eight delay stages. Its output falls at
+the ninth ``core_clk`` edge after ``core_rst_n`` falls, however short the
+low, stays low while every stage holds the low, and rises at the second
+edge after ``core_rst_n`` rises. While the reset is on its
+way (``pending``, from the synchroniser's second stage) each lane stops its
+bank clearing and its updates and gives port 0 to a coefficient access at
+once, so an access taken at the fourth edge is done in its bank by the
+eighth edge and answered to the register file by the tenth.
 
-In the core domain the synchronised reset does not drive the datapath
-directly. Each unit (the sequencer, the fine delay, each lane, the
-canceller, each gradient engine and the updater) takes its reset from a
-``pcc_reset_copy``, a further stage of the synchroniser. It is cleared by
-``core_rst_n`` like the synchroniser's own stages and loads the
-synchroniser's last stage, so that it is released one ``core_clk`` edge
-after it. The copies are placed
-among their unit's registers, so that the release reaches every cleared
-register within one cycle. All copies release on the same edge, three
-``core_clk`` edges after ``core_rst_n`` rises. The power monitor, added in
-release 1.1, takes the canceller's copy.
+The output does not drive the logic directly. The register file and each
+unit (the sequencer, the fine delay, each lane, the canceller, each
+gradient engine and the updater) take their reset from a
+``pcc_reset_copy``, a further stage that registers ``u_core_late``'s
+output. The copies are placed among their unit's registers, so that the
+release reaches every cleared register within one cycle. All copies
+assert at the tenth ``core_clk`` edge after ``core_rst_n`` falls and
+release on the same edge, three ``core_clk`` edges after ``core_rst_n``
+rises. The power monitor, added in release 1.1, takes the canceller's
+copy.
+
+Only the stream handshakes close at once. Two stream gates, ``ref_open``
+and ``stream_open``, are cleared by ``core_rst_n`` and hold
+``s_axis_ref_tready``, ``s_axis_comp_tready`` and ``m_axis_clean_tvalid``
+low, and the units see the streams through the same gates. The gates open
+once no low is left in ``u_core_late``, which is during the bank clearing,
+while the units hold their own readies low.
 
 While only the AXI domain is in reset the datapath keeps running, its
 registers keep their values, and any hand-off in progress is dropped.
 While the core domain is in reset no stream transfer is accepted, and from
 the third ``axil_clk`` edge after ``core_rst_n`` falls until after the
-release no AXI request is accepted. A coefficient access taken at the first
-two edges meets lanes that are already in reset. It waits for port 0, as
-during the bank clearing, and ends with SLVERR.
+release no AXI request is accepted.
 
 Each reset must be held low for at least 4 cycles of ``axil_clk``
 (8 of ``core_clk``, 75.5 ns). That covers the two-stage synchronisers on
-the slower clock and the hand-off registers behind them, and the register
-file's synchroniser, which passes on only a reset of at least four
-``core_clk`` cycles.
+the slower clock and the hand-off registers behind them. With the shortest
+reset, ``u_core_late``'s output falls as the last low reaches its second
+stage, so the copies are low for one cycle and release on their usual
+edge.
 
 In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run
 at 25 MHz. ``scan_mode`` bypasses every reset synchroniser. Every register
@@ -1244,11 +1255,13 @@ Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
 The synchronisers that the reset ports feed stand in the middle of the
-core, straight above the reset pins, with their test bypass cells and the
-two inverters behind ``core_rst_n``, because their first stages are bound
-to the ports by one core period. Each reset copy, and the register file's
-synchroniser ``u_regs_reset`` (its output register), is moved after global
-placement to the centre of the set and clear pins that it drives.
+core, straight above the reset pins, with their test bypass cells,
+because their first stages are bound to the ports by one core period.
+Only the stream gates' synchronisers, ``u_ref_gate`` and
+``u_stream_gate``, stay where placement puts them, by the stream ports
+that they gate. Each reset copy, the register file's ``u_regs_reset``
+included, is moved after global placement to the centre of the set and
+clear pins that it drives.
 
 Every reset net with four or more set and clear pins then gets a buffer
 tree that the placement script builds. A leaf buffer drives at most 24
@@ -1264,14 +1277,14 @@ repeater halfway along a long wire, until the pins of every tree net see
 less than 0.6 ns of slew. The nets and buffers of the trees are marked
 dont_touch, so that later repair leaves them. Without the trees, repair
 buffered each net as a chain of single-fanout buffers, 29 of them between
-``u_regs_reset`` and the register file at the clock tree stage.
+the register file's reset and its registers at the clock tree stage.
 
 Repair also buffers the nets ahead of set and clear pins against
 crosstalk, which no limit of the sign-off asks for, and its log warns of
 the tree nets that it may not buffer. Keep an eye on that count when the
 routing changes.
 
-.. list-table:: Reset trees of run 39 (release 2.0)
+.. list-table:: Reset trees of run 47 (release 2.0)
    :header-rows: 1
 
    * - Reset net
@@ -1280,11 +1293,11 @@ routing changes.
      - Repeaters
    * - Each lane's copy
      - 36
-     - 4 to 6, 0, 1
+     - 2 to 6, 0, 1
      - 0
    * - Each gradient engine's copy
      - 13
-     - 7, 0, 1 (engine 1: 1, 0, 0)
+     - 7, 0, 1 (engine 1: 4, 0, 1)
      - 1 (engine 1: 0)
    * - ``u_canceller_reset`` (with the power monitor)
      - 105
@@ -1292,28 +1305,24 @@ routing changes.
      - 0
    * - ``u_fine_delay_reset``
      - 81
-     - 4, 0, 1
+     - 8, 0, 1
      - 0
    * - ``u_regs_reset``
-     - 200, and 12 behind the AND with the AXI reset
-     - 16, 2, 1, and 2, 0, 1
+     - 197, and 12 behind the AND with the AXI reset
+     - 13, 2, 1, and 1, 0, 0
      - 0
    * - ``u_sequencer_reset``
      - 39
-     - 8, 0, 1
-     - 2
+     - 6, 0, 1
+     - 0
    * - ``u_updater_reset``
      - 282
-     - 22, 4, 1
+     - 24, 4, 1
      - 2
    * - ``u_axil_reset``
      - 41
-     - 3, 0, 1
+     - 5, 0, 1
      - 1
-   * - ``core_rst_n`` to the copies and synchronisers
-     - 24
-     - 19, 4, 1
-     - 11
    * - Two feeders, of ``u_axil_reset_core`` and ``u_axil_reset_link``
      - 1 each
      - 1 each

@@ -2,8 +2,9 @@ Shamal-PCC unit boundaries
 ==========================
 
 The units meet at the signals below. All run on ``core_clk`` except the
-AXI4-Lite slave. ``rst_n`` is the core reset after its synchroniser
-(asserted asynchronously, released on ``core_clk``). Sample indices are
+AXI4-Lite slave. ``rst_n`` is the unit's copy of the late core reset
+(asserted and released on ``core_clk``, at the tenth edge after
+``core_rst_n`` falls and the third after it rises). Sample indices are
 carried as ``idx[9:0]`` (the index modulo 1024) with ``idx_hi``, which is 1
 once the index has reached 1024 since reset. An index ``j = n - k`` with
 ``k < 1024`` is negative exactly when ``idx_hi`` is 0 and ``idx < k``.
@@ -65,7 +66,7 @@ Fine delay (``pcc_fine_delay``)
      - Meaning
    * - ``s_axis_ref_*``
      - in/out
-     - reference stream
+     - reference stream, seen through its stream gate in the top
    * - ``next_idx[9:0]``, ``next_idx_hi``
      - in
      - index of the next sample to take
@@ -135,6 +136,10 @@ Parameter ``LANE`` (0 to 7).
    * - ``clearing``, ``clear_addr[7:0]``
      - in
      - zero writes on port 0
+   * - ``reset_pending``
+     - in
+     - a core reset is on its way: port 0 stops the clearing and updates
+       and serves a coefficient access at once
    * - ``coef_req``, ``coef_we``, ``coef_addr[7:0]``, ``coef_wdata[31:0]``,
        ``coef_wmask[3:0]``
      - in
@@ -170,6 +175,10 @@ Canceller (``pcc_canceller``)
    * - ``s_axis_comp_*``, ``m_axis_clean_*``
      - in/out
      - the demodulator streams
+   * - ``stream_open``
+     - in
+     - the stream gate; low holds ``s_axis_comp_tready`` and
+       ``m_axis_clean_tvalid`` low at once
    * - ``clearing``
      - in
      - holds ``s_axis_comp_tready`` low

@@ -331,8 +331,8 @@ cells and SRAMs that they need are modelled in ``tests/unit/models/``.
        delta and its cycle, clamping, and the blocks skipped by the update
        rules
    * - ``axil_tb.sv``
-     - AXI4-Lite slave and register file, with the reset synchronisers
-       wired as in the top
+     - AXI4-Lite slave and register file, with the reset synchronisers,
+       copies and ``core_hold`` wired as in the top
      - the register map, events, counters and interrupt, unmapped
        addresses, coefficient accesses, and resets of each kind around
        each transfer; a master that decides on the readies 3.0, 6.0 or
@@ -342,21 +342,40 @@ cells and SRAMs that they need are modelled in ``tests/unit/models/``.
        change away from an ``axil_clk`` edge while ``axil_rst_n`` is
        high; the readies low from the third edge after a core reset
        falls, no handshake while the register file is in reset, and
-       SLVERR for a request cut short; writes with no strobe to every
-       writable register and to a coefficient word. Readies cleared at
-       once, readies left ungated, OKAY for a cut request and a delay
-       step on a write with no strobe must fail
+       SLVERR for a request cut short; core resets of the minimum length
+       to 11 ``core_clk`` cycles and below it (2, 4 and 6 cycles); writes
+       with no strobe to every writable register and to a coefficient
+       word. Readies cleared at once, readies left ungated, OKAY for a cut
+       request, a delay step on a write with no strobe and a slave that is
+       not held while a short reset is on its way must fail
+   * - ``reset_window_tb.sv``
+     - the whole RTL
+     - 33 requests taken at the first or second ``axil_clk`` edge after
+       ``core_rst_n`` falls (3.0, 8.0, 12.0 and 16.0 ns before the edge,
+       lows of 8, 12 and 20 ``core_clk`` cycles): coefficient reads and
+       writes to every lane with port 0 free, during the bank clearing,
+       during update sweeps and held back for the tap that port 1 reads;
+       reads of ``STATUS``, ``DELAY``, ``ACTIVE_PAGE``, ``COMP_POWER`` and
+       ``CLEAN_POWER``; writes of ``CTRL``, ``DELAY`` and ``MU``. At every
+       edge at which a unit acts on the request its reset must be high,
+       the request must be performed, and its response must be the one
+       that the interface's Resets table gives; the readies must be low
+       from the third edge, the stream handshakes closed at once, every
+       unit reset, and the block working after the release. A lane or
+       every unit but the register file entering the reset at once must
+       fail
 
-``python3 tests/unit/run_unit.py`` builds the lane, canceller and AXI
-benches with Verilator, runs them, and runs each once more with each of
-its planted faults to show that the bench catches it. CI runs all three.
-The other three benches are not yet listed in it. The AXI bench covers
-register accesses around a core reset. A coefficient access cut short by
-a core reset, which meets lanes already in reset, is not yet in it. Each
+``python3 tests/unit/run_unit.py`` builds the lane, canceller, AXI and
+reset window benches with Verilator, runs them, and runs each once more
+with each of its planted faults to show that the bench catches it. CI
+runs these four. The other three benches are not yet listed in it. Each
 new check of the AXI and canceller benches was seen to fail on release
 2.0's RTL before the three mends of the AXI readies, the late count and
 writes with no strobe (commit ``bb28587``), for example "handshakes:
-master counted 1, slave took 0" and "300 late events, 1 expected".
+master counted 1, slave took 0" and "300 late events, 1 expected". The
+reset window bench fails on the RTL before the late core reset (commit
+``e9964ff``), for example "lane 0 is in reset before the access was done
+in its bank" and "STATUS reads 00000001".
 
 The fine delay's bench, run by hand, matches all 2,990 samples but fails
 seeds 2 and 3 (and 5 on release 1.1's RTL) with a clamp count one too high
@@ -418,15 +437,22 @@ hand on a copy of the RTL with the mutant. Mutants 8 and 107 change no
 output of the units that hold them. ``python3 tests/mutants/prove_mutant.py``
 shows this by comparing a copy of the RTL with each mutant's patch from
 ``tests/cases/mutants/`` against the RTL, in an environment of the
-reset synchroniser, the reset copies and the sequencer, for every input
-from an all-zero start. An SRAM that the environment leaves out has its
+reset synchronisers, the reset copies and the sequencer, for every input
+from an all-zero start. Both environments take the late core reset as a
+free input, which covers every sequence that ``u_core_late`` gives: the
+locked file lists of the cases do not name ``pcc_reset_late``, and with
+``u_core_late`` inside the engine's environment the read-pointer proof was
+still undecided after 900 s. An SRAM that the environment leaves out has its
 gated clock pins compared as their gates' enables. Mutant 107 is proved
 in the ``func`` mode, with
 ``scan_mode`` and ``scan_en`` at 0. Two further cases must be found to
 differ, and the script fails unless every case ends as it expects. The
-``resets`` run catches the mutant of lane 5's reset copy without its clear
-with a coefficient read cut by a core reset in each lane, which every
-lane must end alike.
+locked case ``lane5_reset_copy_unreset`` takes the asynchronous clear off
+lane 5's reset copy, which no copy has since the late core reset, so its
+patch no longer applies and no script runs it. The same fault in the
+present structure, lane 5's copy never asserting, was run by hand on a
+copy of the RTL and fails the ``resets`` run ("lane 5: take does not
+follow take_next").
 
 The canceller's queue pointers never reach 3, which the equivalence check
 of the synthesized netlist relies on. ``tests/formal/queue_bound.sby``
@@ -442,18 +468,18 @@ What is not covered
 
 The following is not yet checked by any run or script of the repository:
 
-* a reset shorter than its minimum length in the top-level bench, and a
-  reset with a stopped clock, which the specification does not allow.
-  The AXI unit bench tries resets of 1 to 3 ``axil_clk`` cycles and
-  accepts either the reset value or the kept value of a register, since
-  the register file's synchroniser passes on only a reset of at least
-  four ``core_clk`` cycles;
+* a reset shorter than its minimum length in the top-level bench and the
+  reset window bench, and a reset with a stopped clock, which the
+  specification does not allow. The AXI unit bench tries core resets of
+  2, 4 and 6 ``core_clk`` cycles;
+* an AXI reset, or a second core reset, during the first ten
+  ``core_clk`` cycles of a core reset, in the reset window bench;
 * ``NUM_LANES`` other than 8;
 * late samples in the top-level bench other than the single one of the
   ``axi`` run (the canceller's unit bench counts them in every case);
-* a coefficient access cut short by a core reset in the AXI unit bench;
 * the engine, updater and fine delay unit benches in continuous
-  integration, which runs the lane, canceller and AXI benches.
+  integration, which runs the lane, canceller, AXI and reset window
+  benches.
 
 Coverage runs in continuous integration since the RTL freeze. The
 sign-off run of run 17 measured it on the frozen RTL, with the figures
@@ -470,11 +496,18 @@ each domain alone and both together in mid-traffic. Besides asking that
 no control output is unknown, it compares every register that has a
 reset with its reset value. The check reads these registers and values
 from the elaborated RTL, and takes from the specification which reset
-clears each unit and whether at once or on clock edges. A register that
-is cleared at once is compared 1 ns after its reset falls, before any
-clock edge, and every register with a reset is compared at the end of
-the minimum length and must be known after release. A unit whose reset
-copy has lost its clear, or whose reset is not connected, therefore
-fails the check although its control outputs stay known. The tests in
+clears each unit and whether at once, on clock edges or late. A register
+that is cleared at once is compared 1 ns after its reset falls, before
+any clock edge. One cleared late (every unit and the register file) is
+compared after the tenth ``core_clk`` edge after the fall, in the one
+cycle in which a reset of the minimum length holds it, and one cleared on
+edges at the end of the minimum length. Every register with a reset must
+be known after release. A unit whose reset copy asserts an edge late or
+never, or whose reset is not connected, therefore fails the check
+although its control outputs stay known. The tests in
 ``tests/checks/test_reset_xcheck.py`` show this for lane 5, the updater
-and engine 1.
+and engine 1, and for a stream gate that asserts on an edge. The design's
+assertions are held off from power-up until the copies first assert,
+since until then the units' resets are unknown in a four-state
+simulation. With the core reset held for 7 cycles at power-up, one below
+the minimum, every core unit stays unknown.
