@@ -45,3 +45,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 40_release_2_0_mends,2026-12-26,6e5c530,release run (SIGNOFF PASS),0.00,0.00,0.09,8692,0,3754472,55.78
 41_release_2_0_mends,2026-12-26,6e5c530+,final GDS (trial t41a),0.00,0.00,0.09,10590,0,3749593,
 41_release_2_0_mends,2026-12-26,6e5c530+,final GDS (trial t41b),-0.10,0.00,0.09,8080,0,3750037,
+42_late_core_reset,2026-12-26,e9964ff+,final GDS; sign-off crossings failed,0.24,0.00,0.08,,0,,55.66
+43_late_core_reset,2026-12-26,e9964ff+,final GDS; sign-off crossings and slack passed,0.10,0.00,0.07,10022,0,,55.73
+44_late_core_reset,2026-12-26,e9964ff+,final GDS; sign-off crossings and slack failed,-0.19,-0.37,0.09,8592,0,,55.67
+45_late_core_reset,2026-12-26,0329bb1,final GDS; sign-off crossings and slack passed,0.21,0.00,0.10,8675,0,,55.60
+46_late_core_reset,2026-12-26,d536c7a,whole sign-off (electrical failed),0.21,0.00,0.08,8231,0,,55.69
+47_late_core_reset,2026-12-26,6b963e6,whole sign-off (SIGNOFF PASS),0.29,0.00,0.10,8533,0,3746453,55.66
