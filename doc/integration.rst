@@ -807,13 +807,15 @@ function but for three mends:
   a ``DELAY`` write with ``wstrb`` 0 as a write of the value read back.
 
 The README gives the state of its sign-off. Release 2.0's hand-off
-views, from its release run (run 40), are committed under
-``views/release_2_0/``. Their abstract equals release 1.1's, pin for pin
-and obstruction for obstruction. Their timing differs, most in the
-clock-to-output of ``awready``, ``wready`` and ``arready``, 9.50 ns at ss
-into the lightest load against release 1.1's 5.22 ns, which still meets
-the budget of 7.5 ns outside the block with 5.2 ns to spare. Integrate against release
-2.0's views. ``make compare-views-1.1`` compares the views of a rebuilt
+views, from run 47's layout, which its release run (run 48) rebuilt bit
+for bit, are committed under ``views/release_2_0/``. Their abstract
+equals release 1.1's, pin for pin and obstruction for obstruction. Their
+timing differs, most in the clock-to-output of ``awready``, ``wready`` and
+``arready``, 7.87 ns at ss into the lightest load against release 1.1's
+5.22 ns, since the readies are masked by ``u_core_down``, which stands in
+the middle of the core. The sign-off run's port check holds them to the
+budget of 7.5 ns outside the block. Integrate against release 2.0's
+views. ``make compare-views-1.1`` compares the views of a rebuilt
 layout with release 1.1's.
 
 Power
@@ -849,7 +851,7 @@ Spare cells
 
 The block holds 72 groups of spare cells for later changes in metal
 alone, 1,008 cells in all. ``runs/spare_cells.txt`` lists each cell's
-name, kind and place in release 2.0's layout (run 40), and
+name, kind and place in release 2.0's layout (run 47, which run 48 rebuilt), and
 ``runs/layout_spares.png`` shows them with the SRAMs. In run 37's layout,
 before the mends, 33 of the 72 groups stood in 200 um squares where
 global routing found no overflow, 28 where it found under 100 tracks over

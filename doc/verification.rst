@@ -421,20 +421,22 @@ Mutants and proofs
 ------------------
 
 On release 2.0's RTL the sign-off command's mutant check passes its bars
-with four survivors (run 39): 8 (the canceller's spacing counter without
-reset), 107 (engine 1's read pointer moved on the inverted condition,
-release 1.0's 105), 32 (lane 3's swap-pending bit of set 3 inverted) and
-93 (the clearing term of the late-composite condition stuck at 0). Mutant
-32 is a real difference that no run of the locked testbench reaches,
-since no run swaps set 3's pages in lane 3 after such a flip. It is listed
-as a weakness, not answered with a test, because the testbench is locked
-for this release. Mutant 93 lets a composite offered during the bank
-clearing count as late while the banks are cleared instead of once they
-are cleared, so the count is the same and only the cycle differs. The
-canceller's unit bench, whose model of the late definition is exact to the
-cycle, fails on it ("late_event 1 in cycle 89664, expected 0"), run by
-hand on a copy of the RTL with the mutant. Mutants 8 and 107 change no
-output of the units that hold them. ``python3 tests/mutants/prove_mutant.py``
+with five survivors (run 47): 7 (``core_hold`` stuck at 0), 9 (the
+canceller's spacing counter without reset), 16 (lane 4's reset copy
+reading the reset pin as 1 in its test bypass), 94 (the clearing term of
+the late-composite condition stuck at 0) and 107 (engine 1's read pointer
+moved on the inverted condition, release 1.0's 105). Mutant 7 lets a core
+reset shorter than the minimum hang the AXI bus, which the locked
+testbench never tries. The AXI unit bench plants the same fault
+(``+bad_no_hold``) and fails on it. Mutant 16 changes only scan mode,
+which no functional run enters, and is listed as a weakness. Mutant 94
+lets a composite offered during the bank clearing count as late while the
+banks are cleared instead of once they are cleared, so the count is the
+same and only the cycle differs. The canceller's unit bench, whose model
+of the late definition is exact to the cycle, fails on it ("late_event 1
+in cycle 89664, expected 0"), run by hand on a copy of the RTL of run 47
+with the mutant. Mutants 9 and 107 change no output
+of the units that hold them. ``python3 tests/mutants/prove_mutant.py``
 shows this by comparing a copy of the RTL with each mutant's patch from
 ``tests/cases/mutants/`` against the RTL, in an environment of the
 reset synchronisers, the reset copies and the sequencer, for every input

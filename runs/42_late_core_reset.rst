@@ -118,3 +118,36 @@ constraints hold ``scan_mode`` constant, so the flow's repair passed the
 net by, as it had passed ``scan_en`` before run 36. Repair now frees
 both test ports of their case analysis while it runs, and run 47
 follows.
+
+Run 47
+------
+
+``make signoff SIGNOFF_FLAGS=--record`` on the content of ``6b963e6``
+(recorded as ``b91b9e6``)::
+
+   PASS  lock 3, design 14, size 2, structure 7, equiv 6, crossings 4, bench 16, placement 4,
+         coverage 3, antenna 1, grid 7, parasitics 3, electrical 19, corners 12, slack 45, macros 11,
+         gatesim 24, mutants 2, power 4, exceptions 3, clocks 16, constrained 19, sdc 21, ir 2, rtl 7,
+         routing 6, lvs 11, drc 3
+   figures: bench_cycles_per_sample=32 bench_latency_cycles=2 synth_cells=82985 cell_area_um2=1.299e+06
+            wire_length_um=8.2286e+06 power_mw=310.72 setup_slack_ns=0.28872 hold_slack_ns=0.09955
+   SIGNOFF PASS shamal_pcc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The mutant check caught 27 of 30 (one proved equivalent, two set aside)
+and 18 of 20 in control logic, with survivors 7, 9, 16, 94 and 107
+(*Shamal-PCC verification*, section Mutants and proofs). The own checks
+passed but two::
+
+   FAIL clock_report: 4 faults, first: func ss_100C_1v60 core_clk all sinks: insertion delay 4.062 ns over 4.0 ns
+   FAIL utilization: utilization 55.66% is off the 55% target by more than 0.50 points
+
+Run 39 had 3.918 ns of insertion delay and 0.598 ns of skew at ss; run 47
+has 4.062 ns and 0.654 ns. The 443 latest sinks are lane 6's history
+registers behind its first ring gate. Their path after the gate runs
+through two tree levels, a ``clkbuf_4`` pad (``clock_pad_3314722``,
+0.24 ns) and a leaf buffer, where lane 5's same registers see one tree
+level and a leaf. The trunk balancing padded that branch at the clock
+tree stage, where the placement estimate showed it early by a step;
+after routing it is the latest. Both misses stand in ``tb/pending``. No
+run has yet tried a mend, such as balancing again on the routed
+extraction or taking out pads that end up late.
