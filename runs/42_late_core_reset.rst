@@ -151,3 +151,22 @@ tree stage, where the placement estimate showed it early by a step;
 after routing it is the latest. Both misses stand in ``tb/pending``. No
 run has yet tried a mend, such as balancing again on the routed
 extraction or taking out pads that end up late.
+
+Run 48, the release run
+-----------------------
+
+Commit ``b91b9e6`` (run 47's content with its record) cloned afresh beside
+the project's own folder, with an empty build folder, and ``make signoff
+SIGNOFF_FLAGS=--release``. It rebuilt every result, with a routed DEF equal
+to run 47's (SHA-256 ``f92489d82f1ef2bf...``), and gave::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS shamal_pcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own checks ended as run 47's: the clock report and the utilization
+failed with the same figures, and the rule report, scan shift, reset
+check, spare cells, power monitor runs and mutant proofs (4 of 4) passed.
+The run took 78 minutes. ``.ci/run`` on a clean clone of ``f2c313e``, with
+an empty home, passed in 1,931 s beside its end. The hand-off views were written from run
+47's layout and extraction (``make views check-views``), and are
+committed under ``views/release_2_0/``.

@@ -51,3 +51,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 45_late_core_reset,2026-12-26,0329bb1,final GDS; sign-off crossings and slack passed,0.21,0.00,0.10,8675,0,,55.60
 46_late_core_reset,2026-12-26,d536c7a,whole sign-off (electrical failed),0.21,0.00,0.08,8231,0,,55.69
 47_late_core_reset,2026-12-26,6b963e6,whole sign-off (SIGNOFF PASS),0.29,0.00,0.10,8533,0,3746453,55.66
+48_late_core_reset,2026-12-26,b91b9e6,release run (SIGNOFF PASS),0.29,0.00,0.10,8533,0,3746453,55.66
