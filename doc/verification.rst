@@ -449,12 +449,13 @@ gated clock pins compared as their gates' enables. Mutant 107 is proved
 in the ``func`` mode, with
 ``scan_mode`` and ``scan_en`` at 0. Two further cases must be found to
 differ, and the script fails unless every case ends as it expects. The
-locked case ``lane5_reset_copy_unreset`` takes the asynchronous clear off
-lane 5's reset copy, which no copy has since the late core reset, so its
-patch no longer applies and no script runs it. The same fault in the
-present structure, lane 5's copy never asserting, was run by hand on a
-copy of the RTL and fails the ``resets`` run ("lane 5: take does not
-follow take_next").
+locked case ``lane5_reset_copy_unreset`` holds lane 5's reset copy out
+of the core reset (its ``sync_n`` held at 1). It is a case of the top-level
+bench, not of the proof script, and fails the ``resets`` run::
+
+   python3 tests/run_bench.py +test=resets \
+     --patch tests/cases/mutants/lane5_reset_copy_unreset/mutant.patch \
+     --expect-fail "lane 5: take does not follow take_next"
 
 The canceller's queue pointers never reach 3, which the equivalence check
 of the synthesized netlist relies on. ``tests/formal/queue_bound.sby``
