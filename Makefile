@@ -58,7 +58,8 @@ $(STAMPS)/route: $(STAGES)/4_cts.odb FORCE
 	@$(STAMP) $@ $(STAGES)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/clock_nets.tcl flow/report.tcl flow/reset_report.tcl $(SDC_ALL) $(ROUTE_HOOK)
 
 $(STAMPS)/eco: $(STAGES)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(STAGES)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco.tcl flow/extraction.tcl flow/clock_nets.tcl flow/clock_stubs.tcl $(SDC_ALL) $(ECO_HOOK) $(ROUTE_HOOK)
+	@$(STAMP) $@ $(STAGES)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco.tcl flow/extraction.tcl flow/clock_nets.tcl flow/clock_stubs.tcl \
+	  flow/clock_balance.tcl flow/clock_tree_dump.tcl flow/clock_measure.tcl flow/scripts/clock_balance.py $(SDC_ALL) $(ECO_HOOK) $(ROUTE_HOOK)
 
 $(STAMPS)/finish: $(STAGES)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $(STAGES)/5_3_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl flow/extraction.tcl flow/report.tcl flow/reset_report.tcl $(SDC_ALL)

@@ -10,6 +10,7 @@ source $::env(FLOW_ECO_HOOK)
 source $::env(FLOW_ROUTE_HOOK)
 source flow/clock_nets.tcl
 source flow/clock_stubs.tcl
+source flow/clock_balance.tcl
 set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -19,6 +20,12 @@ extract_corners $results/5_3_before {slow fast}
 report_extracted "eco: before"
 report_check_types -max_slew -max_capacitance -max_fanout > $results/5_3_before.worst.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/5_3_before.electrical.txt
+
+# Clock trees balanced on the routed layout
+# The trunk balancing padded branches on the clock tree stage's estimate; on the routed wires some end
+# late or early, so pads are taken out or put in until the sign-off extraction's arrivals fit.
+balance_routed_clocks {core_clk axil_clk} $clock_balance_rounds $clock_balance_upper $clock_balance_span \
+  $clock_balance_pad_delay $clock_balance_removal_share $results/5_3_balance
 
 # Clock branch pins reached on met3
 # Rule 1 allows met1 and met2 on a clock branch net only within 1 um of its pins.

@@ -104,6 +104,16 @@ set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
 set clock_balance_step 0.3
 set clock_balance_limit 12
 set hold_margin 0.10
+# Clock balance on the routed layout: the sign-off extraction's latest sink arrival and spread at the slow
+# corner are brought under the requirements' insertion delay of 4.0 ns and skew of 0.6 ns less 0.04 ns
+# each, which the later clock pin rerouting and repair may take. A new pad is counted at a clkbuf_4's
+# delay before one clock cell at ss, and taking a pad out at 0.7 of its own delay (run 47's layout: 0.26
+# of 0.43 ns for a trunk pad, 0.21 of 0.26 ns for a leaf pad).
+set clock_balance_upper 3.96
+set clock_balance_span 0.56
+set clock_balance_rounds 3
+set clock_balance_pad_delay 0.2
+set clock_balance_removal_share 0.7
 
 # Routing
 set route_adjustments {met1 0.30 met2 0.25 met3 0.10 met4 0.10}
