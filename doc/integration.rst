@@ -807,8 +807,7 @@ function but for three mends:
   a ``DELAY`` write with ``wstrb`` 0 as a write of the value read back.
 
 The README gives the state of its sign-off. Release 2.0's hand-off
-views, from run 47's layout, which its release run (run 48) rebuilt bit
-for bit, are committed under ``views/release_2_0/``. Their abstract
+views, from run 49's layout, are committed under ``views/release_2_0/``. Their abstract
 equals release 1.1's, pin for pin and obstruction for obstruction. Their
 timing differs, most in the clock-to-output of ``awready``, ``wready`` and
 ``arready``, 7.87 ns at ss into the lightest load against release 1.1's
@@ -835,13 +834,13 @@ Each unit's reset copy now stands among its loads, and drives them
 through a buffer tree that the layout flow builds from their places
 (specification, section Reset distribution). Release 1.0's path from the
 register file's synchroniser to its registers ran through about thirty
-buffers with 1.7 ns of recovery slack. In run 47, on the flow's
-extraction, the worst recovery slack of a reset copy is 5.006 ns
+buffers with 1.7 ns of recovery slack. In run 49, on the flow's
+extraction, the worst recovery slack of a reset copy is 5.009 ns
 (``u_updater_reset``, 5 buffers) at ss and the worst removal slack
 0.204 ns at ff (lane 1's copy). The register file's copy
-``u_regs_reset`` has 5.551 ns of recovery through 4 buffers. The reset
+``u_regs_reset`` has 5.372 ns of recovery through 4 buffers. The reset
 ports' own bound of one period holds with 4.307 ns (``core_rst_n``) and
-6.348 ns (``axil_rst_n``) to spare. A core reset must still be held low
+6.347 ns (``axil_rst_n``) to spare. A core reset must still be held low
 for 8 ``core_clk`` cycles. The copies assert at the tenth edge after the
 fall, so after a shorter low they release later than the third edge after
 the rise, and the streams start later than the release table gives.
@@ -851,7 +850,7 @@ Spare cells
 
 The block holds 72 groups of spare cells for later changes in metal
 alone, 1,008 cells in all. ``runs/spare_cells.txt`` lists each cell's
-name, kind and place in release 2.0's layout (run 47, which run 48 rebuilt), and
+name, kind and place in release 2.0's layout (run 49), and
 ``runs/layout_spares.png`` shows them with the SRAMs. In run 37's layout,
 before the mends, 33 of the 72 groups stood in 200 um squares where
 global routing found no overflow, 28 where it found under 100 tracks over

@@ -1247,9 +1247,19 @@ The clock stage therefore builds the trunk itself:
 * ``axil_clk`` feeds one tap at the middle of its registers. Both clocks
   are padded, in rounds with fresh timing, to the later of their latest
   arrivals.
+* On the routed layout the ECO stage balances both trees again
+  (``flow/clock_balance.tcl``). The pads above were chosen on the
+  placement's wire estimate, and on routed wires some branches end late
+  and others early. Each round measures every sink on the sign-off
+  extraction, takes pads out above late sinks, puts pads in front of
+  early branches and routes what it changed, until the latest sink is
+  within 3.96 ns and the spread within 0.56 ns at ss, or three rounds are
+  spent. The margins of 0.04 ns are for the clock pin rerouting and
+  repair that follow.
 
-In run 17 the registers see ``core_clk`` 2.71 to 3.44 ns after the port
-at ss on the flow's extraction, with the 5% derates.
+In run 49 the registers see ``core_clk`` 3.412 to 3.955 ns after the
+port at ss on the sign-off extraction, with the 5% derates (0.548 ns of
+skew).
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -1284,7 +1294,7 @@ crosstalk, which no limit of the sign-off asks for, and its log warns of
 the tree nets that it may not buffer. Keep an eye on that count when the
 routing changes.
 
-.. list-table:: Reset trees of run 47 (release 2.0)
+.. list-table:: Reset trees of run 49 (release 2.0)
    :header-rows: 1
 
    * - Reset net

@@ -421,7 +421,7 @@ Mutants and proofs
 ------------------
 
 On release 2.0's RTL the sign-off command's mutant check passes its bars
-with five survivors (run 47): 7 (``core_hold`` stuck at 0), 9 (the
+with five survivors (run 49): 7 (``core_hold`` stuck at 0), 9 (the
 canceller's spacing counter without reset), 16 (lane 4's reset copy
 reading the reset pin as 1 in its test bypass), 94 (the clearing term of
 the late-composite condition stuck at 0) and 107 (engine 1's read pointer
