@@ -163,3 +163,21 @@ The clock report (``build/checks/clock_report/clock_report.txt``):
 
 Both modes give the same figures. The spare cells stand where run 47 had
 them (``runs/spare_cells.txt`` unchanged).
+
+Run 50, the release run
+-----------------------
+
+Commit ``2ee97cd`` (run 49's content with its record) cloned afresh
+beside the project's own folder, with an empty build folder, and ``make
+signoff SIGNOFF_FLAGS=--release``. Its ECO stage's balance took the same
+three rounds, and its routed DEF equals run 49's (SHA-256
+``1a56034ff32f0dd6...``)::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS shamal_pcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own checks ended as run 49's: the utilization failed with the same
+55.67%, and the rule report, clock report, scan shift, reset check, spare
+cells, power monitor runs and mutant proofs (4 of 4) passed. The run took
+about 120 minutes beside the CI run. ``.ci/run`` on a clean clone of ``c0b2484``,
+with an empty home, passed in 2,704 s beside it.

@@ -53,3 +53,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 47_late_core_reset,2026-12-26,6b963e6,whole sign-off (SIGNOFF PASS),0.29,0.00,0.10,8533,0,3746453,55.66
 48_late_core_reset,2026-12-26,b91b9e6,release run (SIGNOFF PASS),0.29,0.00,0.10,8533,0,3746453,55.66
 49_routed_clock_balance,2026-12-27,0d63592,whole sign-off (SIGNOFF PASS),0.29,0.00,0.08,8533,0,3746717,55.67
+50_routed_clock_balance,2026-12-27,2ee97cd,release run (SIGNOFF PASS),0.29,0.00,0.08,8533,0,3746717,55.67
